@@ -42,6 +42,9 @@ step flow make global_place
 step floorplan make check-floorplan CHECK_DB=build/flow/global_place/chondrite_ofe.odb CHECK_STAGE=global_place
 step floorplan_selftest make check-floorplan-selftest
 
+# feed points in the sign-off configuration against the floorplan's, and a moved point
+step power_sources make check-power-sources check-power-sources-selftest
+
 # constraints and taps on the placed database
 step early signoff run $config --early build/flow/global_place/chondrite_ofe.odb -j 8 --out build/signoff/ci_early
 

@@ -1,4 +1,4 @@
-include = "signoff/chondrite_ofe.limits.toml"
+include = ["signoff/chondrite_ofe.limits.toml", "signoff/chondrite_ofe.power.toml"]
 design = "design.json"
 
 [[macro]]
