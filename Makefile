@@ -27,7 +27,7 @@ define run_stage
 	if [ $$status -ne 0 ]; then tail -20 $(@D)/log.txt; exit $$status; fi
 endef
 
-.PHONY: stack synth floorplan global_place place cts global_route detail_route final gds ci-flow check-floorplan check-floorplan-selftest check-stack check-stack-selftest FORCE
+.PHONY: stack synth floorplan global_place place cts global_route detail_route final gds views ci-flow check-floorplan check-floorplan-selftest check-stack check-stack-selftest FORCE
 
 # reduced metal stack
 KIT_VIEWS := $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/KLayout/asap7.lyt $(KIT)/KLayout/asap7.lyp $(KIT)/setRC.tcl $(KIT)/rcx_patterns.rules
@@ -148,6 +148,23 @@ $(BUILD)/final/chondrite_ofe.gds: $(BUILD)/final/chondrite_ofe.odb flow/gds.py
 
 final: $(BUILD)/final/chondrite_ofe.odb
 gds: $(BUILD)/final/chondrite_ofe.gds
+
+# hand-off views: abstract with m7 on top, a timing model for each corner, netlist, parasitics, constraints and gds
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := ss tt ff
+$(VIEWS)/inputs.md5: $(BUILD)/final/chondrite_ofe.odb $(BUILD)/detail_route/chondrite_ofe.spef flow/views.tcl constraints/func.sdc FORCE
+	$(content_stamp)
+
+$(VIEWS)/done: $(VIEWS)/inputs.md5 $(BUILD)/final/chondrite_ofe.gds
+	@for corner in $(VIEW_CORNERS); do \
+	  echo "== views $$corner"; \
+	  STAGE_DIR=$(@D) VIEW_CORNER=$$corner LIB_DIR=$(LIBS) CONSTRAINTS_DIR=constraints FINAL_DB=$(BUILD)/final/chondrite_ofe.odb \
+	    SPEF=$(BUILD)/detail_route/chondrite_ofe.spef $(OPENROAD) flow/views.tcl > $(@D)/log_$$corner.txt 2>&1 || { tail -20 $(@D)/log_$$corner.txt; exit 1; }; \
+	done
+	cp $(BUILD)/final/chondrite_ofe.v $(BUILD)/final/chondrite_ofe.gds $(BUILD)/detail_route/chondrite_ofe.spef constraints/func.sdc constraints/shift.sdc $(@D)/
+	@touch $@
+
+views: $(VIEWS)/done
 
 # floorplan and scan targets
 CHECK_DB ?= $(BUILD)/place/chondrite_ofe.odb

@@ -141,15 +141,18 @@ paths are used.
 Clock tree
 ~~~~~~~~~~
 
-The flow builds its own tree for each clock with ``BUFx12f`` buffers and
-estimates clock wires on M5. The SRAM clock pins are taken off the net while
+The flow builds its own tree for each clock with SLVT ``BUFx12f`` buffers,
+estimates clock wires on M5 and routes them on M4 to M7. The SRAM clock pins are taken off the net while
 the tree is built and joined to the nearest leaf of the ungated register tree
 afterwards, so the macros are clocked with their flops and not on a tree of
 their own. The tree's own targets at SS are an insertion delay of at most
 400 ps and a skew of at most 100 ps over all registers of a clock, which keep
 hold repair to a few thousand delay cells. Port registers must lie within
 30 ps of the mean arrival, which sign-off checks, because the port budgets
-count from that mean.
+count from that mean. The tree builder takes no pin latencies, so after the
+tree the flow puts a buffer between a leaf net and its port registers
+wherever their mean arrival at SS lies more than 8 ps ahead of the mean, and
+measures again, for up to eight rounds.
 
 Test structure
 --------------

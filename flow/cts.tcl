@@ -19,9 +19,10 @@ foreach inst [$block getInsts] {
 }
 
 # register tree
+# slvt buffers, because with lvt ones the slowest gated branch reached 427 ps at ss and the rest were padded to it
 clock_tree_synthesis \
-    -root_buf BUFx16f_ASAP7_75t_L \
-    -buf_list {BUFx12f_ASAP7_75t_L} \
+    -root_buf BUFx16f_ASAP7_75t_SL \
+    -buf_list {BUFx12f_ASAP7_75t_SL} \
     -sink_clustering_enable \
     -balance_levels \
     -apply_ndr none \
@@ -35,8 +36,23 @@ foreach entry $macro_clocks {
     puts "cts: [[$iterm getInst] getName]/clk on [$leaf getName]"
 }
 
-# propagated clocks and port budgets from the built tree
+# port registers at the mean arrival
+# the port budgets count from the mean arrival, and sign-off holds the port registers to 30 ps of it at every corner.
+# the constraints with the tree's reference pin can be read only once in a session, so the clocks are measured before that.
 set ::clock_tree_built 1
+estimate_parasitics -placement
+set clk_inputs {cand_valid cand_data[*] flow_ready}
+set clk_outputs {cand_ready flow_valid flow_data[*]}
+set hclk_inputs {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}
+set hclk_outputs {hrdata[*] hreadyout hresp irq}
+puts [report_port_registers clk $clk_inputs $clk_outputs " before balancing"]
+puts [report_port_registers hclk $hclk_inputs $hclk_outputs " before balancing"]
+write_db $out/tree.odb
+balance_port_registers clk $clk_inputs $clk_outputs 8 BUFx6f_ASAP7_75t_L
+balance_port_registers hclk $hclk_inputs $hclk_outputs 8 BUFx6f_ASAP7_75t_L
+detailed_placement
+
+# propagated clocks and port budgets from the built tree
 read_constraints func
 set_wire_estimates
 estimate_parasitics -placement
@@ -58,6 +74,8 @@ check_placement -verbose
 estimate_parasitics -placement
 check_constraints
 report_summary $out/timing_func.txt
+puts [report_port_registers clk $clk_inputs $clk_outputs " after repair"]
+puts [report_port_registers hclk $hclk_inputs $hclk_outputs " after repair"]
 report_checks -path_delay max -corner ss -group_path_count 5 -format end > $out/worst_paths.txt
 report_checks -path_delay max -corner ss -fields {slew cap} -digits 1 >> $out/worst_paths.txt
 report_checks -path_delay min -corner ff -digits 1 >> $out/worst_paths.txt

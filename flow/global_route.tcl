@@ -23,8 +23,9 @@ proc congested_gcells {report} {
 }
 
 # layers and capacity
+# clock nets stay on m4 to m7, whose resistance per um is well below that of m2 and m3 (the tree was sized for m5)
 # m2 keeps half its tracks for pin access between the rails, and m3 a third for the vias down to the pins
-set_routing_layers -signal M2-M7 -clock M2-M7
+set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.30
 set_global_routing_layer_adjustment M4-M7 0.15

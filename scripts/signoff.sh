@@ -25,7 +25,7 @@ step() {
 }
 
 # every stage to gds
-step build make gds
+step build make gds views
 
 # the sign-off command, every check
 step signoff signoff run $config -j 8
