@@ -203,7 +203,8 @@ check-power-sources-selftest: $(BUILD)/floorplan/chondrite_ofe.odb
 # targets that sign-off does not measure
 FINAL_DB ?= $(BUILD)/final/chondrite_ofe.odb
 FINAL_GDS ?= $(BUILD)/final/chondrite_ofe.gds
-CLOCK_DB ?= $(BUILD)/cts/chondrite_ofe.odb
+CLOCK_DB ?= $(BUILD)/final/chondrite_ofe.odb
+CLOCK_SPEF ?= $(BUILD)/detail_route/chondrite_ofe.spef
 SELFTEST := $(BUILD)/selftest
 CHECK_ENV = $(STAGE_ENV) CLOCK_SKEW_LIMIT_PS=100 CLOCK_INSERTION_LIMIT_PS=400 UTILIZATION_TARGET=50 UTILIZATION_TOLERANCE=1
 
@@ -224,7 +225,7 @@ check-utilization:
 	$(CHECK_ENV) CHECK_DB=$(BUILD)/floorplan/chondrite_ofe.odb $(OPENROAD) scripts/check_utilization.tcl
 
 check-clock-tree:
-	$(CHECK_ENV) CHECK_DB=$(CLOCK_DB) $(OPENROAD) scripts/check_clock_tree.tcl
+	$(CHECK_ENV) CHECK_DB=$(CLOCK_DB) $(if $(CLOCK_SPEF),SPEF=$(CLOCK_SPEF)) $(OPENROAD) scripts/check_clock_tree.tcl
 
 check-layout: check-straps check-top-layers check-slvt check-utilization check-clock-tree
 

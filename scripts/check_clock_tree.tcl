@@ -5,8 +5,14 @@ set insertion_limit $::env(CLOCK_INSERTION_LIMIT_PS)
 read_db $::env(CHECK_DB)
 set ::clock_tree_built 1
 read_constraints func
-set_wire_estimates
-estimate_parasitics -placement
+if {[info exists ::env(SPEF)]} {
+    foreach corner {ss ff} {
+        read_spef -corner $corner $::env(SPEF)
+    }
+} else {
+    set_wire_estimates
+    estimate_parasitics -placement
+}
 
 # late arrival at ss and early arrival at ff at every register and macro clock pin
 set failures 0

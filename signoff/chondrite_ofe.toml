@@ -15,6 +15,41 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and the chains are stitched after global placement"
 
+# structure
+[[allow]]
+what = "constant_output"
+names = ["hrdata[28]", "hrdata[29]", "hrdata[30]", "hrdata[31]"]
+reason = "no register has a field in bits 31 to 28, and ID holds 0 there (interface specification, Registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "a transfer starts on htrans[1] alone, and no writable field lies above bit 23"
+
+# clock domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.sync_q[*]_reg"]
+reason = "both edges of rst_n pass the two-flop core reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_sync.cfg_req_q_reg", "u_config_sync.cfg_ack_q_reg", "u_config_sync.cfg_wanted_q_reg", "u_config_sync.status_req_q_reg", "u_config_sync.status_ack_q_reg"]
+reason = "request, acknowledge and configuration-wanted flags of the two handshakes, two flops each"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_sync.cfg_hold_q[*]_reg"]
+to = ["u_config_sync.cfg_table[*]_reg"]
+reason = "the configuration holding register is stable from the request until the acknowledge returns, and the synchronized request loads the table"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_sync.status_hold_q[*]_reg"]
+to = ["u_regfile.frame_count_q[*]_reg", "u_regfile.status_q[*]_reg"]
+reason = "the status holding register is stable from the request until the acknowledge returns, and the synchronized request loads the fabric registers"
+
 [files]
 synth = "build/flow/synth/chondrite_ofe.v"
 odb = "build/flow/final/chondrite_ofe.odb"
