@@ -171,8 +171,13 @@ Floorplan
 ---------
 
 The outline is a 3:2 rectangle with the long edges north and south, sized at
-RTL freeze so that cells, taps and macros fill 50% of the core. Data flows
-from the south edge to the north edge.
+RTL freeze so that cells, taps and macros fill 50% of the core. For the frozen
+netlist (9,386 um2 of cells counted as scan flops, 8,427 um2 of macros and
+about 200 um2 of taps) that is a core of 232.470 x 154.980 um (4,305 sites by
+574 rows) inside a die of 236.790 x 159.300 um, 37,720.6 um2, with a margin of
+eight rows on every side. The floorplan script keeps these figures fixed and
+stops if a later netlist would need a core more than 2% larger or smaller.
+Data flows from the south edge to the north edge.
 
 ============  =============================================================
 region        contents
@@ -195,7 +200,10 @@ short edges   ``test_mode``, ``scan_en`` and ``scan_in`` on the west,
 ============  =============================================================
 
 A macro column is 126 um tall (84 um and 42 um) and needs 130 um with a 2 um
-row halo at each end, which sets the middle band. The south band is 10 um.
+row halo at each end, which sets the middle band. The macros' signal pins are
+on M4 at 0.288 um steps from 0.060 um above their origin, so each macro sits
+on a multiple of 2.16 um in y, the smallest step that is both a row (0.27 um)
+and an M4 track pitch (0.048 um) and puts every pin on a track. The south band is 10 um.
 It holds the input register (about 320 um2 of scan flops with the
 configuration table) and the cost units (about 510 um2), which fit its
 2,300 um2 at the planned density, and the north band takes the remaining
@@ -205,7 +213,9 @@ west edge is left to the left path and to the U path's cells that do not fit
 their channel. The UL channel is 26 um and
 the U and UR channels 22 um, so that each starts near 45% of its rows; the
 UL channel is wider because its hold flops make it the largest path. Pins on
-the long edges use M5 and M3, on the short edges M4 and M6.
+the long edges use M5 and M3, on the short edges M4 and M6. Every port that
+switches in some mode has a buffer of its own next to its pin, clocks aside,
+so the SoC sees one known input load and one known driver.
 
 Power grid
 ----------

@@ -5,6 +5,21 @@ read_db $::env(GLOBAL_PLACE_DB)
 read_constraints func
 set_wire_estimates
 
+# port buffers
+# every port that switches gets a buffer of its own next to the pin. buffer_ports skips the test inputs, which this
+# mode holds by case analysis but which switch in shift, so any input that still reaches more than a buffer gets one here.
+buffer_ports -inputs -outputs -buffer_cell BUFx4f_ASAP7_75t_L
+set block [ord::get_db_block]
+foreach port [$block getBTerms] {
+    if {[$port getIoType] ne "INPUT" || [$port getName] in {clk hclk}} continue
+    set loads [[$port getNet] getITerms]
+    if {![llength $loads]} continue
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+    set name [string map {[ _ ] {}} [$port getName]]
+    insert_buffer -net [[$port getNet] getName] -buffer_cell BUFx4f_ASAP7_75t_L -buffer_name input_${name} -net_name input_${name}_buffered
+    puts "place: buffer on [$port getName]"
+}
+
 # legalize
 detailed_placement
 check_placement -verbose
