@@ -27,7 +27,7 @@ define run_stage
 	if [ $$status -ne 0 ]; then tail -20 $(@D)/log.txt; exit $$status; fi
 endef
 
-.PHONY: stack synth floorplan global_place place cts global_route detail_route final gds views ci-flow check-floorplan check-floorplan-selftest check-stack check-stack-selftest FORCE
+.PHONY: stack synth floorplan global_place place cts global_route detail_route eco final gds views ci-flow check-floorplan check-floorplan-selftest check-stack check-stack-selftest FORCE
 
 # reduced metal stack
 KIT_VIEWS := $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/KLayout/asap7.lyt $(KIT)/KLayout/asap7.lyp $(KIT)/setRC.tcl $(KIT)/rcx_patterns.rules
@@ -129,12 +129,25 @@ $(BUILD)/detail_route/chondrite_ofe.odb: $(BUILD)/detail_route/inputs.md5
 
 detail_route: $(BUILD)/detail_route/chondrite_ofe.odb
 
+# timing repair on the routed database with extracted parasitics, functional mode first, then shift
+$(BUILD)/eco/inputs.md5: $(BUILD)/detail_route/chondrite_ofe.odb flow/eco.tcl flow/setup.tcl constraints/func.sdc constraints/shift.sdc FORCE
+	$(content_stamp)
+
+$(BUILD)/eco/chondrite_ofe.odb: $(BUILD)/eco/inputs.md5
+	$(call run_stage,{ export $(STAGE_ENV) STAGE_DIR=$(@D); \
+	  ECO_MODE=func ECO_DB=$(BUILD)/detail_route/chondrite_ofe.odb ECO_SPEF=$(BUILD)/detail_route/chondrite_ofe.spef $(OPENROAD) flow/eco.tcl && \
+	  ECO_MODE=shift ECO_DB=$(@D)/chondrite_ofe_func.odb ECO_SPEF=$(@D)/chondrite_ofe_func.spef $(OPENROAD) flow/eco.tcl && \
+	  cp $(@D)/chondrite_ofe_shift.odb $(@D)/chondrite_ofe.odb && cp $(@D)/chondrite_ofe_shift.spef $(@D)/chondrite_ofe.spef; })
+	@cat $(@D)/drc_count_func.txt $(@D)/timing_func_after.txt $(@D)/drc_count_shift.txt $(@D)/timing_shift_after.txt
+
+eco: $(BUILD)/eco/chondrite_ofe.odb
+
 # fill, final database, def and netlist
-$(BUILD)/final/inputs.md5: $(BUILD)/detail_route/chondrite_ofe.odb flow/final.tcl flow/setup.tcl FORCE
+$(BUILD)/final/inputs.md5: $(BUILD)/eco/chondrite_ofe.odb flow/final.tcl flow/setup.tcl FORCE
 	$(content_stamp)
 
 $(BUILD)/final/chondrite_ofe.odb: $(BUILD)/final/inputs.md5
-	$(call run_stage,$(STAGE_ENV) STAGE_DIR=$(@D) DETAIL_ROUTE_DB=$(BUILD)/detail_route/chondrite_ofe.odb $(OPENROAD) flow/final.tcl)
+	$(call run_stage,$(STAGE_ENV) STAGE_DIR=$(@D) DETAIL_ROUTE_DB=$(BUILD)/eco/chondrite_ofe.odb $(OPENROAD) flow/final.tcl)
 
 # gds, with the kit's cell layouts merged; the srams have none and stay black boxes
 CELL_LEFS := $(foreach flavour,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) $(KIT)/lef/fakeram_256x128.lef $(KIT)/lef/fakeram_256x64.lef
@@ -152,16 +165,16 @@ gds: $(BUILD)/final/chondrite_ofe.gds
 # hand-off views: abstract with m7 on top, a timing model for each corner, netlist, parasitics, constraints and gds
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := ss tt ff
-$(VIEWS)/inputs.md5: $(BUILD)/final/chondrite_ofe.odb $(BUILD)/detail_route/chondrite_ofe.spef flow/views.tcl constraints/func.sdc FORCE
+$(VIEWS)/inputs.md5: $(BUILD)/final/chondrite_ofe.odb $(BUILD)/eco/chondrite_ofe.spef flow/views.tcl constraints/func.sdc FORCE
 	$(content_stamp)
 
 $(VIEWS)/done: $(VIEWS)/inputs.md5 $(BUILD)/final/chondrite_ofe.gds
 	@for corner in $(VIEW_CORNERS); do \
 	  echo "== views $$corner"; \
 	  STAGE_DIR=$(@D) VIEW_CORNER=$$corner LIB_DIR=$(LIBS) CONSTRAINTS_DIR=constraints FINAL_DB=$(BUILD)/final/chondrite_ofe.odb \
-	    SPEF=$(BUILD)/detail_route/chondrite_ofe.spef $(OPENROAD) flow/views.tcl > $(@D)/log_$$corner.txt 2>&1 || { tail -20 $(@D)/log_$$corner.txt; exit 1; }; \
+	    SPEF=$(BUILD)/eco/chondrite_ofe.spef $(OPENROAD) flow/views.tcl > $(@D)/log_$$corner.txt 2>&1 || { tail -20 $(@D)/log_$$corner.txt; exit 1; }; \
 	done
-	cp $(BUILD)/final/chondrite_ofe.v $(BUILD)/final/chondrite_ofe.gds $(BUILD)/detail_route/chondrite_ofe.spef constraints/func.sdc constraints/shift.sdc $(@D)/
+	cp $(BUILD)/final/chondrite_ofe.v $(BUILD)/final/chondrite_ofe.gds $(BUILD)/eco/chondrite_ofe.spef constraints/func.sdc constraints/shift.sdc $(@D)/
 	@touch $@
 
 views: $(VIEWS)/done
@@ -204,7 +217,7 @@ check-power-sources-selftest: $(BUILD)/floorplan/chondrite_ofe.odb
 FINAL_DB ?= $(BUILD)/final/chondrite_ofe.odb
 FINAL_GDS ?= $(BUILD)/final/chondrite_ofe.gds
 CLOCK_DB ?= $(BUILD)/final/chondrite_ofe.odb
-CLOCK_SPEF ?= $(BUILD)/detail_route/chondrite_ofe.spef
+CLOCK_SPEF ?= $(BUILD)/eco/chondrite_ofe.spef
 SELFTEST := $(BUILD)/selftest
 CHECK_ENV = $(STAGE_ENV) CLOCK_SKEW_LIMIT_PS=100 CLOCK_INSERTION_LIMIT_PS=400 UTILIZATION_TARGET=50 UTILIZATION_TOLERANCE=1
 

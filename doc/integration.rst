@@ -43,8 +43,10 @@ scan ports (shift, 10 ns)                      3.0 ns    3.0 ns
 =============================================  ========  =========
 
 Every input is assumed driven by ``BUFx4_ASAP7_75t_R`` and every output
-loaded with 10 fF. ``cand_ready``, ``flow_valid``, ``flow_data``,
-``hreadyout`` and ``irq`` come straight from flops.
+loaded with 10 fF. Each port except the two clocks has a ``BUFx4f`` of its
+own next to its pin, which may be resized by repair. ``cand_ready``,
+``flow_valid``, ``flow_data``, ``hreadyout`` and ``irq`` come from flops
+through that buffer alone.
 
 Test
 ----
@@ -77,6 +79,19 @@ the SoC's static IR budget is 3% per rail. For IR analysis each
 Hand-off views
 --------------
 
-GDS, an abstract with M7 as its top layer, a Liberty timing model for each
-corner, the netlist, SPEF and SDC are made by the flow once the block is
-routed. They are not made yet.
+``make views`` writes them to ``build/flow/views/``:
+
+==============================  ===============================================
+file                            contents
+==============================  ===============================================
+``chondrite_ofe.gds``           layout, SRAMs as the kit's black boxes
+``chondrite_ofe.lef``           abstract, M7 on top
+``chondrite_ofe_ss.lib``        timing model at SS, TT and FF (``_tt``, ``_ff``)
+``chondrite_ofe.v``             netlist without fill and taps
+``chondrite_ofe.spef``          extracted parasitics (the kit has one rule set)
+``func.sdc``, ``shift.sdc``     the block's constraints
+==============================  ===============================================
+
+Each timing model is written in a session with its own corner alone, and
+from constraints without the input driving cell, which the model would
+otherwise count into every arc.

@@ -16,8 +16,10 @@ run  commit        stage         WNS                   TNS      hold   overflow 
 04a  573149c       global route  -218.8                -15,820  -27.8  0         n/a                   8,372   port clock gate enabled by cand_valid cannot close
 04b  3fe9777       global route  -61.6                 -2,098   -3.8   0         n/a                   8,370   port registers early against the mean; detailed route crashes
 05   3fe9777       detail route  -61.6 (global route)  -2,098   -3.8   0         24,973 (iteration 0)  8,370   Pad dropped from the routing LEF; route ended unfinished
+06a  cd613da       detail route  +3.0 (extracted)      0        -2.1   0         0                     8,371   outline frozen, SRAM pins on tracks, port registers balanced
+06b  fc482f1       detail route  -10.6 (extracted)     -30      -2.9   0         0                     8,371   buffer at every port; routes clean in 23 minutes
 ===  ============  ============  ====================  =======  =====  ========  ====================  ======  =============================================================
 
 Records: ``01_trial_four_paths.rst``, ``02_three_paths.rst``,
 ``03_placed_timing_met.rst``, ``04_clock_tree_global_route.rst``,
-``05_detail_route_start.rst``.
+``05_detail_route_start.rst``, ``06_first_routed.rst``.
