@@ -20,10 +20,12 @@ foreach inst [$block getInsts] {
 
 # register tree
 # slvt buffers, because with lvt ones the slowest gated branch reached 427 ps at ss and the rest were padded to it
+# leaf clusters of at most 30 um, because a 38 um leaf of the left path's state flops reached 123 ps of slew at tt
 clock_tree_synthesis \
     -root_buf BUFx16f_ASAP7_75t_SL \
     -buf_list {BUFx12f_ASAP7_75t_SL} \
     -sink_clustering_enable \
+    -sink_clustering_max_diameter 30 \
     -balance_levels \
     -apply_ndr none \
     -repair_clock_nets

@@ -19,6 +19,22 @@ foreach port [$block getBTerms] {
     insert_buffer -net [[$port getNet] getName] -buffer_cell BUFx4f_ASAP7_75t_L -buffer_name input_${name} -net_name input_${name}_buffered
     puts "place: buffer on [$port getName]"
 }
+# buffer_ports leaves out the scan outputs too, whose last chain flop drives the pin
+foreach port [$block getBTerms] {
+    if {[$port getIoType] ne "OUTPUT"} continue
+    set net [$port getNet]
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend drivers [[[$iterm getInst] getMaster] getName]
+        }
+    }
+    if {[llength $drivers] != 1 || [string match TIE* [lindex $drivers 0]]} continue
+    if {[string match BUF* [lindex $drivers 0]] && [llength [$net getITerms]] == 1} continue
+    set name [string map {[ _ ] {}} [$port getName]]
+    insert_buffer -net [$net getName] -buffer_cell BUFx4f_ASAP7_75t_L -buffer_name output_${name} -net_name output_${name}_buffered
+    puts "place: buffer on [$port getName]"
+}
 
 # legalize
 detailed_placement
@@ -29,7 +45,10 @@ report_summary $out/timing_before_repair.txt
 # repair at both corners
 # SLVT joins the candidates for repair only, and the share is reported against the limit.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R SDF* ICG* DFF* DHL* DLL*}
+# the test inputs switch in shift, so their trees are built with the case analysis lifted
+unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin 10 -allow_setup_violations
 detailed_placement

@@ -28,7 +28,7 @@ step() {
 step build make gds views
 
 # the sign-off command, every check
-step signoff signoff run $config -j 8
+step signoff signoff run $config -j 8 ${SIGNOFF_ARGS:-}
 
 # own scripts on the final design
 step reset_x make check-reset-x check-reset-x-selftest
