@@ -18,8 +18,9 @@ run  commit        stage         WNS                   TNS      hold   overflow 
 05   3fe9777       detail route  -61.6 (global route)  -2,098   -3.8   0         24,973 (iteration 0)  8,370   Pad dropped from the routing LEF; route ended unfinished
 06a  cd613da       detail route  +3.0 (extracted)      0        -2.1   0         0                     8,371   outline frozen, SRAM pins on tracks, port registers balanced
 06b  fc482f1       detail route  -10.6 (extracted)     -30      -2.9   0         0                     8,371   buffer at every port; routes clean in 23 minutes
+07   fd285a1       repair (eco)  +0.4 (extracted)      0        +3.1   0         0                     8,371   sign-off groups: scan enable tree, scan-out buffers, clock slew, feed points
 ===  ============  ============  ====================  =======  =====  ========  ====================  ======  =============================================================
 
 Records: ``01_trial_four_paths.rst``, ``02_three_paths.rst``,
 ``03_placed_timing_met.rst``, ``04_clock_tree_global_route.rst``,
-``05_detail_route_start.rst``, ``06_first_routed.rst``.
+``05_detail_route_start.rst``, ``06_first_routed.rst``, ``07_signoff_probes.rst``.
