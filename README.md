@@ -4,7 +4,7 @@ Chondrite-OFE is the epipolar optical-flow engine of an automotive camera SoC. I
 
 <img src="runs/08_routed.png" width="420" alt="routed chondrite_ofe, one colour a unit">
 
-@@STATUS@@
+The block is **not signed off**. A full `make signoff` from a clean checkout (run 08, commit 4d2259b) routes it with no DRC marker and meets setup and hold in both modes at SS, TT and FF, and `signoff run` ends SIGNOFF OPEN: 26 checks pass, and two fail and stand in `signoff/pending`, the clock-pin slew at TT on the left path's gated state flops (119 ps on 60 pins against 60 ps) and the slew at six scan inputs of the input register (0.475 ns against 0.32 ns).
 
 ## RTL freeze
 
@@ -12,7 +12,24 @@ The RTL is frozen at commit 3fe9777 (`rtl/`, `tb/`, `model/` and `design.json` a
 
 ## Targets and results
 
-@@TABLE@@
+| target | limit | result | run |
+|---|---|---|---|
+| setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | func +6.8 ps, shift +141 ps; TNS 0 | run 08, 4d2259b |
+| hold at SS and FF (and TT), 8 ps uncertainty | slack >= 0 | func +14.5 / +0.4 / +9.8 ps, shift +0.2 / +0.4 / +9.8 ps (SS / FF / TT); TNS 0 | run 08, 4d2259b |
+| throughput, four streams | 1.0 pixel per cycle | 1.0 (`FIGURE sustained_pixels_per_cycle`) | run 08, 4d2259b |
+| starting utilization | 50% | 49.9% at the floorplan (54.1% after the tree, repair and fill's neighbours) | run 08, 4d2259b |
+| SLVT share | at most 32% of cells | 1.9% of 76,688 | run 08, 4d2259b |
+| placed instances | about 50,000 (estimate) | 76,688 placed cells and 8 macros at `NUM_PATHS` = 3 (63,186 cells after synthesis) | run 08, 4d2259b |
+| port budgets, uncertainty, derates | the specification's | `sdc`, `constrained` and `exceptions` pass; port registers within 28.8 ps of the mean | run 08, 4d2259b |
+| reduced stack | no M8, M9, V7, V8, V9 | derived LEF, layer map and RC data pass the stack check; DRC and LVS pass on it | run 08, 4d2259b |
+| power straps on M6 and M7 | at most 25% of tracks | 17.2% on M6, 15.6% on M7 | run 08, 4d2259b |
+| no shape on M8, M9 or their vias | none | none in the GDS | run 08, 4d2259b |
+| static IR drop | 3% per rail | 1.13% (7.94 mV at TT, 85.0 mW on the workload) | run 08, 4d2259b |
+| DRC, LVS, routing | clean | 0 router markers, DRC clean on 77 of 384 windows, LVS by wire trace | run 08, 4d2259b |
+| clock tree (own targets) | insertion <= 400 ps, skew <= 100 ps at SS | clk 359.8 ps and 60.6 ps, hclk 197.9 ps and 26.1 ps | run 08, 4d2259b |
+| clock-pin slew at TT | at most 60 ps | **119.0 ps on 60 pins** (open) | run 08, 4d2259b |
+| slew, capacitance, fanout | Liberty's | **six scan inputs at up to 0.475 ns** (open) | run 08, 4d2259b |
+| full sign-off | SIGNOFF PASS | SIGNOFF OPEN, two open items | run 08, 4d2259b |
 
 Runs are recorded in `runs/`, with a table in `runs/index.rst`. Open items stand in `signoff/pending`.
 
@@ -30,7 +47,7 @@ bash .ci/run
 
 It runs `make ci`: the bench, coverage and mutants through `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset simulation and its broken copy, the reduced-stack check and its self-test, the flow through global placement, the floorplan and scan check on the placed database and on a broken copy, the feed points against the floorplan's, and `signoff run --early` on the placed database. It takes about 11 minutes and ends with a line `N passed, N failed`.
 
-`make signoff` builds every stage to GDS and the hand-off views, runs the full `signoff run` and then the own scripts with their self-tests. @@SIGNOFF_TIME@@
+`make signoff` builds every stage to GDS and the hand-off views, runs the full `signoff run` and then the own scripts with their self-tests. Its last run took about 86 minutes at eight threads (run 08).
 
 ## Building
 
