@@ -154,6 +154,17 @@ tree the flow puts a buffer between a leaf net and its port registers
 wherever their mean arrival at SS lies more than 8 ps ahead of the mean, and
 measures again, for up to eight rounds.
 
+Routing and repair
+------------------
+
+Global routing uses M2 to M7 with half of M2 and a third of M3 held back for
+pin access, and must end without overflow. Detailed routing runs to no
+marker. A repair stage then reads the extracted parasitics, repairs setup
+and hold with every placed cell locked, first under the functional and then
+under the shift constraints, and routes only the touched nets again. It
+removes no buffer, and where the router finds no access point at a pin of
+an untouched net, that net is routed again as a whole.
+
 Test structure
 --------------
 

@@ -5,7 +5,8 @@ Slack is SS setup after the stage's repair and hold the worse of FF and SS,
 both in ps. Before the clock tree, hold is with ideal clocks. Area is cell
 area without macros, in um2, after synthesis. Overflow and DRC count apply
 from global and detailed routing on. Run 05's count is the router's own
-after its first iteration.
+after its first iteration. Run 08's figures are sign-off's, with hold the
+worst over SS, TT and FF in both modes.
 
 ===  ============  ============  ====================  =======  =====  ========  ====================  ======  =============================================================
 run  commit        stage         WNS                   TNS      hold   overflow  DRC                   area    decided
@@ -19,8 +20,12 @@ run  commit        stage         WNS                   TNS      hold   overflow 
 06a  cd613da       detail route  +3.0 (extracted)      0        -2.1   0         0                     8,371   outline frozen, SRAM pins on tracks, port registers balanced
 06b  fc482f1       detail route  -10.6 (extracted)     -30      -2.9   0         0                     8,371   buffer at every port; routes clean in 23 minutes
 07   fd285a1       repair (eco)  +0.4 (extracted)      0        +3.1   0         0                     8,371   sign-off groups: scan enable tree, scan-out buffers, clock slew, feed points
+08   4d2259b       sign-off      +6.8 (sign-off)       0        +0.2   0         0                     8,371   clean-checkout make signoff; SIGNOFF OPEN with two slew items
 ===  ============  ============  ====================  =======  =====  ========  ====================  ======  =============================================================
+
+RTL freeze: the RTL is frozen at commit 3fe9777, which runs 04b to 08 use,
+with the outline of 232.470 x 154.980 um (core) fixed from it in run 06.
 
 Records: ``01_trial_four_paths.rst``, ``02_three_paths.rst``,
 ``03_placed_timing_met.rst``, ``04_clock_tree_global_route.rst``,
-``05_detail_route_start.rst``, ``06_first_routed.rst``, ``07_signoff_probes.rst``.
+``05_detail_route_start.rst``, ``06_first_routed.rst``, ``07_signoff_probes.rst``, ``08_clean_signoff.rst``.
