@@ -90,6 +90,15 @@ input register, which repair left long; that cause is not confirmed either.
 Both stand in ``signoff/pending``, and ``runs/signoff.csv`` holds this run's
 figures.
 
+With those two rows, and with the empty ``tb/pending`` removed (sign-off
+takes one list of open items), ``signoff run`` was run again on the same
+build at commit 914b754. It took 892 s and ended::
+
+    SIGNOFF OPEN chondrite_ofe (not signed off): 27 passed; open: clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with every figure as above and ``record`` now comparing against
+``runs/signoff.csv`` (16 of 16 items).
+
 Own scripts, all passed and each seen to reject its broken copy: scan shift
 through all 16 chains (1,414 bits), four-state reset simulation (297 checks),
 strap share 17.2% on M6 and 15.6% on M7, no shape on M8, M9, V7, V8 or V9,
