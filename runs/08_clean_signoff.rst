@@ -84,9 +84,23 @@ The two failures::
             fail slew/func/SS: 6 pins over; worst u_input.pix_data[500]_reg/SI 0.4747 ns (at most 0.32), u_input.pix_data[766]_reg/SI 0.4567 ns (at most 0.32)
 
 The clock-pin slew is the left path's gated state flops again: holding leaf
-clusters to 30 um (from 122.7 ps on 22 pins in run 07) did not cure it, so
-its cause is still open. The slow scan inputs are six chain hops in the
-input register, which repair left long; that cause is not confirmed either.
+clusters to 30 um (from 122.7 ps on 22 pins in run 07) did not cure it. A
+look at the final database with the extracted SPEF shows the cause. Each
+such net is driven by one ``BUFx12f`` (``clkbuf_4_8_0_u_left_path.gen_state[k].state_clock``)
+that stands at x = 110 um, inside the U sandwich, while its 13 sinks lie at
+x = 73 to 84 um. The buffer's output slew is 14 ps and the sinks see 121 ps
+at SS over 18 fF of wire.
+
+The slow scan inputs are the first flops of six chains. Each is driven from
+its ``scan_in`` port buffer at (3, 157) um over about 350 um (43 fF) to the
+input register at the south edge. Placement lifted the case analysis on
+``test_mode`` and ``scan_en`` for repair, but not on ``scan_in``, so repair
+saw no transition on these nets.
+
+Neither fix was built here, since a whole run takes longer than was left:
+the placement stage should lift the case analysis on ``scan_in`` too, and the
+tree stage should move a tree buffer that drives only flops to their
+centroid before legalizing.
 Both stand in ``signoff/pending``, and ``runs/signoff.csv`` holds this run's
 figures.
 

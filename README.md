@@ -4,7 +4,7 @@ Chondrite-OFE is the epipolar optical-flow engine of an automotive camera SoC. I
 
 <img src="runs/08_routed.png" width="420" alt="routed chondrite_ofe, one colour a unit">
 
-The block is **not signed off**. A full `make signoff` from a clean checkout (run 08, commit 4d2259b) routes it with no DRC marker and meets setup and hold in both modes at SS, TT and FF, and `signoff run` ends SIGNOFF OPEN: 27 checks pass, and two fail and stand in `signoff/pending`, the clock-pin slew at TT on the left path's gated state flops (119 ps on 60 pins against 60 ps) and the slew at six scan inputs of the input register (0.475 ns against 0.32 ns).
+The block is **not signed off**. A full `make signoff` from a clean checkout (run 08, commit 4d2259b) routes it with no DRC marker and meets setup and hold in both modes at SS, TT and FF, and `signoff run` ends SIGNOFF OPEN: 27 checks pass, and two fail and stand in `signoff/pending`, the clock-pin slew at TT on the left path's gated state flops (119 ps on 60 pins against 60 ps, from tree buffers placed about 30 um from their sinks) and the slew at six scan inputs of the input register (0.475 ns against 0.32 ns, from unrepaired 350 um nets out of the `scan_in` port buffers). Their fixes are known but not yet built.
 
 ## RTL freeze
 
