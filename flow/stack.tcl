@@ -50,23 +50,44 @@ if {[llength $block]} {
 write_text $out/asap7_tech_m7.lef [join $kept \n]
 
 # klayout technology and layer map
-set map_entries {}
-foreach layer $removed {
-    lappend map_entries "'$layer : \[0-9\]+/\[0-9\]+';" "'$layer\\.\[A-Z\]+ : \[0-9\]+/\[0-9\]+';"
+# a connection goes when it names a removed layer, so m9, v9 and pad leave together
+set kept {}
+foreach line [split [read_text $kit/KLayout/asap7.lyt] \n] {
+    if {[regexp {^(\s*<layer-map>layer_map\()(.+)(\)</layer-map>)$} $line -> head entries tail]} {
+        set map {}
+        foreach entry [split $entries ";"] {
+            if {![regexp {^'([A-Za-z0-9_]+)} $entry -> layer]} {
+                error "stack: unexpected layer map entry $entry"
+            }
+            if {$layer ni $removed} {
+                lappend map $entry
+            }
+        }
+        set line $head[join $map ";"]$tail
+    }
+    if {[regexp {<connection>([^<]*)</connection>} $line -> members]} {
+        set is_removed [lmap member [split $members ,] {expr {$member in $removed}}]
+        if {1 in $is_removed} {
+            continue
+        }
+    }
+    if {[regexp {<symbols>([A-Za-z0-9_]+)=} $line -> layer] && $layer in $removed} {
+        continue
+    }
+    lappend kept $line
 }
-set technology [read_text $kit/KLayout/asap7.lyt]
-foreach pattern $map_entries {
-    set technology [regsub -all $pattern $technology ""]
-}
+set technology [join $kept \n]
 set technology [regsub {<base-path>[^<]*</base-path>} $technology "<base-path>[file normalize $out]</base-path>"]
 set technology [regsub {<lef-files>[^<]*</lef-files>} $technology "<lef-files>[file normalize $out]/asap7_tech_m7.lef</lef-files>"]
 write_text $out/asap7_m7.lyt $technology
+
+# the layer properties only colour the layers, and keeping m8 and m9 there shows a stray shape under its own name
 file copy -force $kit/KLayout/asap7.lyp $out/asap7.lyp
 
 # layer rc for the estimates
 set kept {}
 foreach line [split [read_text $kit/setRC.tcl] \n] {
-    if {[regexp {set_layer_rc -(layer|via) (\S+)} $line -> kind layer] && $layer in $removed} {
+    if {[regexp "\\m([join $removed |])\\M" $line]} {
         continue
     }
     lappend kept $line
@@ -74,33 +95,22 @@ foreach line [split [read_text $kit/setRC.tcl] \n] {
 write_text $out/setRC_m7.tcl [join $kept \n]
 
 # openrcx rules
-# pattern tables count routing levels, and every table that names level 8, 9 or 10 (Pad) goes with the layers.
-set level_map {1 1 2 2 3 3 4 4 5 5 6 6 7 7}
+# tables count routing levels up from the substrate (0), and a table that names a level above m7 (8, 9, or 10 for pad) goes
+set top_level 7
 set kept {}
 set drop 0
 foreach line [split [read_text $kit/rcx_patterns.rules] \n] {
-    if {[regexp {^LayerCount 10$} $line]} {
-        lappend kept "LayerCount 7"
+    if {[regexp {^LayerCount \d+$} $line]} {
+        lappend kept "LayerCount $top_level"
         continue
     }
-    if {[regexp {^Metal (\d+) (.*)$} $line -> level rest]} {
-        set words [list $level {*}$rest]
+    if {[regexp {^Metal (.*)$} $line -> levels]} {
         set drop 0
-        set renamed {}
-        foreach word $words {
-            if {[string is integer -strict $word] && $word != 0} {
-                if {![dict exists $level_map $word]} {
-                    set drop 1
-                    break
-                }
-                set word [dict get $level_map $word]
+        foreach word $levels {
+            if {[string is integer -strict $word] && $word > $top_level} {
+                set drop 1
             }
-            lappend renamed $word
         }
-        if {!$drop} {
-            lappend kept "Metal [join $renamed { }]"
-        }
-        continue
     }
     if {[regexp {^END DensityModel} $line]} {
         set drop 0
