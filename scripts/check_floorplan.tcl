@@ -1,14 +1,19 @@
 set failures 0
 
+proc report {message} {
+    puts "check_floorplan: $message"
+}
+
 proc fail {message} {
     global failures
-    puts "check_floorplan: $message"
+    puts "check_floorplan: FAIL $message"
     incr failures
 }
 
 read_db $::env(CHECK_DB)
 set stage $::env(CHECK_STAGE)
 set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set die [$block getDieArea]
@@ -18,19 +23,57 @@ proc microns {value} {
     return [expr {$value / double($dbu)}]
 }
 
+proc to_dbu {value} {
+    global dbu
+    return [expr {round($value * $dbu)}]
+}
+
+proc gcd {a b} {
+    while {$b} {
+        lassign [list $b [expr {$a % $b}]] a b
+    }
+    return $a
+}
+
+# area of a box inside a window given in core microns
+proc overlap {box left bottom right top} {
+    global core
+    set x0 [expr {max([$box xMin], [$core xMin] + [to_dbu $left])}]
+    set x1 [expr {min([$box xMax], [$core xMin] + [to_dbu $right])}]
+    set y0 [expr {max([$box yMin], [$core yMin] + [to_dbu $bottom])}]
+    set y1 [expr {min([$box yMax], [$core yMin] + [to_dbu $top])}]
+    if {$x1 <= $x0 || $y1 <= $y0} {
+        return 0.0
+    }
+    return [expr {($x1 - $x0) * double($y1 - $y0)}]
+}
+
+proc box_area {box} {
+    return [expr {[$box getDX] * double([$box getDY])}]
+}
+
+proc is_flop {inst} {
+    return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
+}
+
 # utilization of cells, taps and macros
 set used 0.0
 set macros {}
+set cells {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set used [expr {$used + [$master getWidth] * double([$master getHeight])}]
     if {[$master isBlock]} {
         lappend macros $inst
+    } else {
+        lappend cells $inst
     }
 }
+set core_width [microns [$core dx]]
+set core_height [microns [$core dy]]
 set utilization [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
-puts [format "check_floorplan: utilization %.1f%% of a %.2f x %.2f um core" $utilization [microns [$core dx]] [microns [$core dy]]]
-set aspect [expr {[$core dx] / double([$core dy])}]
+report [format "utilization %.1f%% of a %.3f x %.3f um core" $utilization $core_width $core_height]
+set aspect [expr {$core_width / $core_height}]
 if {abs($aspect - 1.5) > 0.02} {
     fail [format "core aspect %.3f is not 3:2" $aspect]
 }
@@ -38,69 +81,88 @@ if {$stage eq "global_place" && abs($utilization - 50.0) > 3.0} {
     fail [format "utilization %.1f%% before repair is not about 50%%" $utilization]
 }
 
-# macro columns and sandwiches
+# sandwich geometry
+# the lower macro takes the first step of the macro grid that leaves at least a 10 um south band under its halo,
+# and the grid is the least common multiple of the row height and the m4 pitch, so that the macro pins lie on the tracks.
 set halo 2.0
-set channels {u_path_ul 26.0 u_path_u 22.0 u_path_ur 22.0}
-set columns {}
+set channel 36.0
+set south_band 10.0
+set wide_master [[ord::get_db] findMaster fakeram_256x128]
+set narrow_master [[ord::get_db] findMaster fakeram_256x64]
+if {$wide_master eq "NULL" || $narrow_master eq "NULL"} {
+    error "check_floorplan: the database lacks a macro master"
+}
+set column_width [microns [$wide_master getWidth]]
+if {[$narrow_master getWidth] != [$wide_master getWidth]} {
+    fail "the 256x128 and 256x64 differ in width"
+}
+set wide_height [microns [$wide_master getHeight]]
+set narrow_height [microns [$narrow_master getHeight]]
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [microns [$site getWidth]]
+set row_height [$site getHeight]
+set m4_pitch [[$tech findLayer M4] getPitch]
+set macro_grid [microns [expr {$row_height * $m4_pitch / [gcd $row_height $m4_pitch]}]]
+
+set sandwich_width [expr {2 * $column_width + $channel}]
+set sandwich_left [dict create u_path_u 0.0 u_path_ur [expr {$core_width - $sandwich_width}]]
+set wide_y [expr {ceil(($south_band + $halo) / $macro_grid - 1e-9) * $macro_grid}]
+set narrow_y [expr {$wide_y + $wide_height}]
+set band_bottom [expr {$wide_y - $halo}]
+set band_top [expr {$narrow_y + $narrow_height + $halo}]
+report [format "column %.2f um, channel %.2f um, sandwich %.2f um, halo %.1f um" $column_width $channel $sandwich_width $halo]
+report [format "macro grid %.2f um, 256x128 at y %.3f, 256x64 at y %.3f, column band y %.3f to %.3f um" $macro_grid $wide_y $narrow_y $band_bottom $band_top]
+if {$band_top > $core_height} {
+    fail "the column band leaves the core"
+}
+set expected_x {}
+dict for {path left} $sandwich_left {
+    dict set expected_x $path 0 $left
+    dict set expected_x $path 1 [expr {$left + $column_width + $channel}]
+    report [format "%s sandwich x %.3f to %.3f um, bank 0 at %.3f (MY), bank 1 at %.3f (R0)" $path $left [expr {$left + $sandwich_width}] $left [dict get $expected_x $path 1]]
+}
+
+# macro columns
+# the floorplan snaps a column to the site grid, so a macro may sit up to one site from its column.
+set found {}
 foreach inst $macros {
-    if {![regexp {(u_path_u[lr]?)\.u_bank([01])_(wide|narrow)\.u_macro$} [$inst getName] -> path bank kind]} {
-        fail "macro [$inst getName] belongs to no sandwich"
+    set name [$inst getName]
+    if {![regexp {^(u_path_u[lr]?)\.u_bank([01])_(wide|narrow)\.u_macro$} $name -> path bank kind] || ![dict exists $sandwich_left $path]} {
+        fail "macro $name belongs to no sandwich of the plan"
         continue
     }
-    set expected [expr {$bank == 0 ? "MY" : "R0"}]
-    if {[$inst getOrient] ne $expected} {
-        fail "[$inst getName] is [$inst getOrient], not $expected"
+    dict set found $path $bank $kind $inst
+    set box [$inst getBBox]
+    set x [microns [expr {[$box xMin] - [$core xMin]}]]
+    set y [microns [expr {[$box yMin] - [$core yMin]}]]
+    set orient [$inst getOrient]
+    report [format "%s at x %.3f y %.3f %s" $name $x $y $orient]
+    set column_x [dict get $expected_x $path $bank]
+    if {abs($x - $column_x) >= $site_width} {
+        fail [format "%s is at x %.3f, not in its column at %.3f" $name $x $column_x]
     }
-    dict set columns $path $bank $kind [$inst getBBox]
+    set row_y [expr {$kind eq "wide" ? $wide_y : $narrow_y}]
+    if {abs($y - $row_y) > 0.001} {
+        fail [format "%s is at y %.3f, not %.3f" $name $y $row_y]
+    }
+    set expected_orient [expr {$bank == 0 ? "MY" : "R0"}]
+    if {$orient ne $expected_orient} {
+        fail "$name is $orient, not $expected_orient"
+    }
 }
-set middle_bottom ""
-dict for {path banks} $columns {
+foreach path [dict keys $sandwich_left] {
     foreach bank {0 1} {
-        if {![dict exists $banks $bank wide] || ![dict exists $banks $bank narrow]} {
-            fail "$path bank $bank lacks a macro"
-            continue
+        foreach kind {wide narrow} {
+            if {![dict exists $found $path $bank $kind]} {
+                fail "$path bank $bank lacks its $kind macro"
+            }
         }
-        set wide [dict get $banks $bank wide]
-        set narrow [dict get $banks $bank narrow]
-        if {[$narrow xMin] != [$wide xMin] || [$narrow yMin] < [$wide yMax]} {
-            fail "$path bank $bank: the 256x64 does not sit above the 256x128"
-        }
-        if {[microns [expr {[$wide yMin] - [$core yMin]}]] < 0 || [microns [expr {[$core yMax] - [$narrow yMax]}]] < $halo} {
-            fail "$path bank $bank leaves no row halo to the north"
-        }
-        lappend middle_bottom [microns [$wide yMin]]
-    }
-    if {[dict exists $banks 0 wide] && [dict exists $banks 1 wide]} {
-        set channel [microns [expr {[[dict get $banks 1 wide] xMin] - [[dict get $banks 0 wide] xMax]}]]
-        if {abs($channel - [dict get $channels $path]) > 0.1} {
-            fail [format "%s channel is %.2f um, not %.1f" $path $channel [dict get $channels $path]]
-        }
-    }
-}
-if {[llength [lsort -unique $middle_bottom]] > 1} {
-    fail "the bank columns do not share one band"
-}
-if {[dict exists $columns u_path_ul 0 wide] && [[dict get $columns u_path_ul 0 wide] xMin] != [$core xMin]} {
-    fail "the UL sandwich is not at the west edge"
-}
-if {[dict exists $columns u_path_ur 1 wide] && [$core xMax] - [[dict get $columns u_path_ur 1 wide] xMax] > [$block getDbUnitsPerMicron]} {
-    fail "the UR sandwich is not at the east edge"
-}
-if {[dict exists $columns u_path_u 0 wide]} {
-    set centre [expr {([[dict get $columns u_path_u 0 wide] xMin] + [[dict get $columns u_path_u 1 wide] xMax]) / 2.0}]
-    if {abs($centre - ([$core xMin] + [$core xMax]) / 2.0) > 0.5 * $dbu} {
-        fail "the U sandwich is not at the centre"
-    }
-}
-foreach path {u_path_u u_path_ur} {
-    if {![dict exists $columns $path]} {
-        fail "no macros for $path"
     }
 }
 
 # keep-outs around the macros
 # rows must stop at the halo, and once cells are legal none may lie inside it.
-set reach [expr {round($halo * $dbu)}]
+set reach [to_dbu $halo]
 proc in_keep_out {box macro} {
     global reach
     set mbox [$macro getBBox]
@@ -116,8 +178,8 @@ foreach row [$block getRows] {
 }
 if {$stage ne "global_place"} {
     set intruders 0
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock] || [string match TAPCELL* [[$inst getMaster] getName]]} continue
+    foreach inst $cells {
+        if {[string match TAPCELL* [[$inst getMaster] getName]]} continue
         foreach macro $macros {
             if {[in_keep_out [$inst getBBox] $macro]} {
                 incr intruders
@@ -132,12 +194,82 @@ if {$stage ne "global_place"} {
     }
 }
 
+# path cells in their sandwiches
+# the sandwich is the column band, since the south band and the north band belong to other units.
+foreach path [dict keys $sandwich_left] {
+    set left [dict get $sandwich_left $path]
+    set right [expr {$left + $sandwich_width}]
+    set total 0.0
+    set inside 0.0
+    foreach inst $cells {
+        if {![string match "${path}.*" [$inst getName]]} continue
+        set box [$inst getBBox]
+        set total [expr {$total + [box_area $box]}]
+        set inside [expr {$inside + [overlap $box $left $band_bottom $right $band_top]}]
+    }
+    if {$total == 0} {
+        fail "$path has no cells"
+        continue
+    }
+    set share [expr {100.0 * $inside / $total}]
+    report [format "%s cells %.1f um2, %.1f%% inside its sandwich" $path [expr {$total / ($dbu * $dbu)}] $share]
+    if {$share < 90.0} {
+        fail [format "%s keeps %.1f%% of its cell area inside its sandwich, less than 90%%" $path $share]
+    }
+}
+
+# region densities
+set centre_left $sandwich_width
+set centre_right [expr {$core_width - $sandwich_width}]
+set ur_left [dict get $sandwich_left u_path_ur]
+set regions [list \
+    "south band" [list 0.0 0.0 $core_width $band_bottom] \
+    "U channel" [list $column_width $band_bottom [expr {$column_width + $channel}] $band_top] \
+    "UR channel" [list [expr {$ur_left + $column_width}] $band_bottom [expr {$ur_left + $column_width + $channel}] $band_top] \
+    "centre" [list $centre_left $band_bottom $centre_right $core_height] \
+    "north band over U" [list 0.0 $band_top $sandwich_width $core_height] \
+    "north band over UR" [list $ur_left $band_top $core_width $core_height]]
+foreach {region window} $regions {
+    set area 0.0
+    foreach inst $cells {
+        set area [expr {$area + [overlap [$inst getBBox] {*}$window]}]
+    }
+    lassign $window x0 y0 x1 y1
+    set window_area [expr {($x1 - $x0) * ($y1 - $y0)}]
+    report [format "%s density %.1f%%, %.0f um2 of cells in %.0f um2" $region [expr {100.0 * $area / ($dbu * $dbu) / $window_area}] [expr {$area / ($dbu * $dbu)}] $window_area]
+}
+
 # pins by side and layer
-set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
 set slot_width [expr {[$core dx] / 33.0}]
-set sides {}
+set groups [dict create \
+    candidate {side south layers {M3 M5}} \
+    ahb [list side north layers {M3 M5} left 0.0 right $sandwich_width] \
+    flow [list side north layers {M3 M5} left [expr {$core_width / 2.0}] right $centre_right] \
+    test {side west layers {M6}} \
+    scan_out {side east layers {M6}}]
+set pin_spans {}
+set pin_sides {}
+set pin_layers {}
+set misplaced {}
 foreach port [$block getBTerms] {
     set name [$port getName]
+    set bit ""
+    switch -regexp -matchvar match -- $name {
+        {^cand_data\[([0-9]+)\]$} {
+            set group candidate
+            set bit [lindex $match 1]
+        }
+        {^(cand_valid|cand_ready|clk|rst_n)$} { set group candidate }
+        {^(hclk|hresetn|hsel|haddr|htrans|hwrite|hsize|hwdata|hready|hrdata|hreadyout|hresp|irq)(\[|$)} { set group ahb }
+        {^(flow_valid|flow_ready|flow_data)(\[|$)} { set group flow }
+        {^(test_mode|scan_en|scan_in)(\[|$)} { set group test }
+        {^scan_out(\[|$)} { set group scan_out }
+        {^(VDD|VSS)$} { continue }
+        default {
+            fail "port $name has no side in the plan"
+            continue
+        }
+    }
     set pins [$port getBPins]
     if {![llength $pins]} {
         fail "port $name has no pin"
@@ -145,8 +277,6 @@ foreach port [$block getBTerms] {
     }
     set box [lindex [[lindex $pins 0] getBoxes] 0]
     set layer [[$box getTechLayer] getName]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
     if {[$box xMin] <= [$die xMin]} {
         set side west
     } elseif {[$box xMax] >= [$die xMax]} {
@@ -156,48 +286,114 @@ foreach port [$block getBTerms] {
     } else {
         set side north
     }
-    if {$side in {south north} && $layer ni {M3 M5}} {
-        fail "$name on the $side edge uses $layer"
+    set x [microns [expr {([$box xMin] + [$box xMax]) / 2 - [$core xMin]}]]
+    set y [microns [expr {([$box yMin] + [$box yMax]) / 2 - [$core yMin]}]]
+    dict lappend pin_spans $group [expr {$side in {west east} ? $y : $x}]
+    dict set pin_sides $group $side 1
+    dict set pin_layers $group $layer 1
+    if {$side ne [dict get $groups $group side]} {
+        dict lappend misplaced $group "$name on the $side edge"
+    } elseif {$layer ni [dict get $groups $group layers]} {
+        dict lappend misplaced $group "$name on $layer"
+    } elseif {[dict exists $groups $group left] && ($x < [dict get $groups $group left] - 0.1 || $x > [dict get $groups $group right] + 0.1)} {
+        dict lappend misplaced $group [format "%s at x %.3f" $name $x]
     }
-    if {$side in {west east} && $layer ni {M4 M6}} {
-        fail "$name on the $side edge uses $layer"
-    }
-    switch -regexp -matchvar match -- $name {
-        {^cand_data\[([0-9]+)\]$} {
-            set expected south
-            set bit [lindex $match 1]
-            if {$bit >= 24 && $bit < 600} {
-                set candidate [expr {($bit - 24) / 24}]
-                set slot [expr {$candidate < 12 ? $candidate : $candidate + 9}]
-                set low [expr {[$core xMin] + $slot * $slot_width}]
-                if {$x < $low - 1 || $x > $low + $slot_width + 1} {
-                    fail "$name is not under candidate $candidate's slot"
-                }
-            }
-        }
-        {^(cand_valid|cand_ready|clk|rst_n)$} { set expected south }
-        {^(flow_valid|flow_ready|flow_data)} {
-            set expected north
-            if {$x < $centre_x} {
-                fail "$name is west of centre"
-            }
-        }
-        {^(hclk|hresetn|hsel|haddr|htrans|hwrite|hsize|hwdata|hready|hrdata|hreadyout|hresp|irq)} {
-            set expected north
-            if {$x > $centre_x} {
-                fail "$name is east of centre"
-            }
-        }
-        {^(test_mode|scan_en|scan_in)} { set expected west }
-        {^scan_out} { set expected east }
-        {^(VDD|VSS)$} { continue }
-        default {
-            fail "port $name has no side in the plan"
-            continue
+    if {$bit ne "" && $bit >= 24 && $bit < 600} {
+        set candidate [expr {($bit - 24) / 24}]
+        set slot [expr {$candidate < 12 ? $candidate : $candidate + 9}]
+        set low [microns [expr {$slot * $slot_width}]]
+        if {$x < $low - 1 || $x > $low + [microns $slot_width] + 1} {
+            dict lappend misplaced $group "$name outside candidate $candidate's slot"
         }
     }
-    if {$side ne $expected} {
-        fail "$name is on the $side edge, not the $expected"
+}
+dict for {group rule} $groups {
+    if {![dict exists $pin_spans $group]} {
+        fail "no $group pins"
+        continue
+    }
+    set positions [lsort -real [dict get $pin_spans $group]]
+    set sides [lsort [dict keys [dict get $pin_sides $group]]]
+    set axis [expr {$sides eq "west" || $sides eq "east" ? "y" : "x"}]
+    report [format "%s pins: %d on the %s edge on %s, %s %.3f to %.3f um" $group [llength $positions] [join $sides /] [join [lsort [dict keys [dict get $pin_layers $group]]] /] $axis [lindex $positions 0] [lindex $positions end]]
+    if {[dict exists $misplaced $group]} {
+        set list [dict get $misplaced $group]
+        fail "[llength $list] $group pins misplaced: [join [lrange $list 0 4] {, }][expr {[llength $list] > 5 ? ", ..." : ""}]"
+    }
+}
+
+# output queue under the flow pins
+set span_x0 Inf
+set span_x1 -Inf
+set span_y0 Inf
+set span_y1 -Inf
+foreach port [$block getBTerms] {
+    if {![regexp {^(flow_valid|flow_ready|flow_data)(\[|$)} [$port getName]]} continue
+    foreach pin [$port getBPins] {
+        foreach box [$pin getBoxes] {
+            set span_x0 [expr {min($span_x0, [$box xMin])}]
+            set span_x1 [expr {max($span_x1, [$box xMax])}]
+            set span_y0 [expr {min($span_y0, [$box yMin])}]
+            set span_y1 [expr {max($span_y1, [$box yMax])}]
+        }
+    }
+}
+set queue_flops 0
+set farthest 0.0
+set far_flops 0
+if {$span_x0 ne "Inf"} {
+    foreach inst $cells {
+        if {![string match u_output.* [$inst getName]] || ![is_flop $inst]} continue
+        incr queue_flops
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        set dx [expr {max($span_x0 - $x, 0.0, $x - $span_x1)}]
+        set dy [expr {max($span_y0 - $y, 0.0, $y - $span_y1)}]
+        set distance [microns [expr {hypot($dx, $dy)}]]
+        set farthest [expr {max($farthest, $distance)}]
+        if {$distance > 40.0} {
+            incr far_flops
+        }
+    }
+}
+if {!$queue_flops} {
+    fail "no output queue flops or no flow pins"
+} else {
+    report [format "output queue: %d flops, farthest %.1f um from the flow pins' span" $queue_flops $farthest]
+    if {$far_flops} {
+        fail "$far_flops output queue flops lie more than 40 um from the flow pins' span"
+    }
+}
+
+# register file in the north-west quarter
+# every flop must lie wholly inside, while a few gates of the bus logic may spill over the quarter's edges.
+set quarter [list 0.0 [expr {$core_height / 2.0}] [expr {$core_width / 2.0}] $core_height]
+set total 0.0
+set inside 0.0
+set flops 0
+set flops_out 0
+foreach inst $cells {
+    if {![string match u_regfile.* [$inst getName]]} continue
+    set box [$inst getBBox]
+    set area [box_area $box]
+    set part [overlap $box {*}$quarter]
+    set total [expr {$total + $area}]
+    set inside [expr {$inside + $part}]
+    if {[is_flop $inst]} {
+        incr flops
+        if {$part < $area} {
+            incr flops_out
+        }
+    }
+}
+if {$total == 0 || !$flops} {
+    fail "the register file has no cells or no flops"
+} else {
+    set share [expr {100.0 * $inside / $total}]
+    report [format "register file: %.1f%% of %.1f um2 and %d of %d flops inside the north-west quarter" $share [expr {$total / ($dbu * $dbu)}] [expr {$flops - $flops_out}] $flops]
+    if {$flops_out || $share < 90.0} {
+        fail [format "the register file has %d flops and %.1f%% of its area outside the north-west quarter" $flops_out [expr {100.0 - $share}]]
     }
 }
 
@@ -247,7 +443,7 @@ proc follow {net pin pattern {depth 0}} {
 }
 
 set scan_flops 0
-foreach inst [$block getInsts] {
+foreach inst $cells {
     if {[string match SDF* [[$inst getMaster] getName]]} {
         incr scan_flops
     } elseif {[string match DFF* [[$inst getMaster] getName]] && ![string match *u_reset_sync.sync_q* [$inst getName]]} {
@@ -265,11 +461,9 @@ for {set chain 0} {$chain < 16} {incr chain} {
     set net [$port getNet]
     set length 0
     set domains {}
-    set ended 0
-    while {!$ended && $length < 100000} {
+    while {$length < 100000} {
         set next [follow $net SI SDF*]
         if {$next eq ""} {
-            set ended 1
             break
         }
         incr length
@@ -294,7 +488,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
     }
     dict lappend lengths $expected $length
     incr stitched $length
-    puts "check_floorplan: chain $chain on $expected, $length flops"
+    report "chain $chain on $expected, $length flops"
 }
 if {$stitched != $scan_flops} {
     fail "$stitched of $scan_flops scan flops are in chains"
@@ -305,7 +499,6 @@ if {[llength $core_lengths] && [lindex $core_lengths end] - [lindex $core_length
 }
 
 # routing layers
-set tech [[ord::get_db] getTech]
 foreach name {M8 M9 V7 V8 V9} {
     if {[$tech findLayer $name] ne "NULL"} {
         fail "the technology has $name"
@@ -335,7 +528,7 @@ foreach net [$block getNets] {
 }
 
 if {$failures} {
-    puts "check_floorplan: FAIL ($failures)"
+    report "FAIL ($failures)"
     exit 1
 }
-puts "check_floorplan: PASS"
+report "PASS"
