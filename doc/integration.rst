@@ -1,97 +1,284 @@
 Integration notes
 =================
 
-``chondrite_ofe`` is one flat hard block. It has two asynchronous clock
-domains, one supply pair and no level above M7. This note lists what the
-SoC must provide and what it can rely on. Port behaviour is defined in the
-interface specification.
+``chondrite_ofe`` is one flat hard block on ASAP7 with M8 and M9 removed. Its
+die is 236.790 x 159.300 um (outline fixed in run 06) and its top layer is
+M7. It has two asynchronous clock domains, one supply pair and no shape above
+M7. The behaviour at the ports is defined in the interface specification.
+
+Pins
+----
+
+Coordinates are in um from the lower-left corner of the die. The core is
+placed 2.16 um (eight rows) inside the die on every side. The spans below are
+the regions that the floorplan script gives the pin placer.
+
+==================  ==================================  =====  ======  ==================
+interface           ports                               edge   layers  span (um)
+==================  ==================================  =====  ======  ==================
+candidate k         ``cand_data[24k+47:24k+24]``        south  M3, M5  slot of candidate k
+pixel and control   ``cand_data[23:0]``,                south  M3, M5  x 86.69 to 150.10
+                    ``cand_data[899:600]``,
+                    ``cand_valid``, ``cand_ready``,
+                    ``clk``, ``rst_n``
+flow output         ``flow_valid``, ``flow_data``,      north  M3, M5  x 118.40 to 165.19
+                    ``flow_ready``
+AHB-Lite            ``hclk``, ``hresetn``, ``hsel``,    north  M3, M5  x 2.16 to 71.60
+                    ``haddr``, ``htrans``, ``hwrite``,
+                    ``hsize``, ``hwdata``, ``hready``,
+                    ``hrdata``, ``hreadyout``,
+                    ``hresp``, ``irq``
+scan inputs         ``scan_in[14:0]``                   west   M6      y 2.16 to 42.16
+test control        ``test_mode``, ``scan_en``,         west   M6      y 117.14 to 157.14
+                    ``scan_in[15]``
+scan outputs        ``scan_out[15:0]``                  east   M6      whole edge
+==================  ==================================  =====  ======  ==================
+
+The south edge is divided into 33 slots of 7.045 um, one for each cost unit,
+and slot s spans x = 2.16 + 7.045 s to 2.16 + 7.045 (s + 1). Candidate k uses
+slot k for k below 12 and slot k + 9 from 12 on. Slots 12 to 20 hold the
+pixel's own fields and the control pins. The AHB-Lite pins lie over the U
+sandwich at the west edge and the flow pins over the east half of the centre.
+The test pins use M6, the horizontal layer above the obstructions of the bank
+columns along the short edges, which reach M4.
+
+Every input is assumed to be driven by ``BUFx4_ASAP7_75t_R`` and every output
+to drive 10 fF. Each port except the two clocks has a ``BUFx4f`` of its own
+next to its pin, which repair may resize. ``cand_ready``, ``flow_valid``,
+``flow_data``, ``hreadyout`` and ``irq`` come from flops through that buffer
+alone.
 
 Clocks and resets
 -----------------
 
-=============  ===========  ==================================================
-signal         source       requirement
-=============  ===========  ==================================================
-``clk``        SoC          1.0 GHz in operation, 10 ns tester clock in shift
-``hclk``       fabric       400 MHz, asynchronous to ``clk``; 10 ns in shift
-``rst_n``      reset        asynchronous, low for at least 16 ``clk`` cycles
-               controller
-``hresetn``    fabric       released on an ``hclk`` edge, low for at least
-                            4 ``hclk`` cycles
-=============  ===========  ==================================================
+=========  ==================================  ===============================
+clock      functional mode                     scan shift
+=========  ==================================  ===============================
+``clk``    1.0 GHz                             10 ns (100 MHz) from the tester
+``hclk``   400 MHz, asynchronous to ``clk``    10 ns (100 MHz) from the tester
+=========  ==================================  ===============================
 
-Both resets may be pulsed alone or together, at any time, with traffic
-running. After a core reset the gather unit may resume with any stream,
-because the first accepted pixel sets the rotation. Pixels whose flow words
-were not taken by the third ``clk`` edge after ``rst_n`` is sampled low are
-lost, and the gather unit must send them again if it needs them.
+Every flop takes its reset through its D input, and a reset acts only on
+clock edges. Each reset must stay low for its minimum length with both clocks
+running, because each length also covers the synchronizers of the other
+domain.
 
-Timing budgets at the block's pins
-----------------------------------
+===========  ===========  ===================  ===============================
+reset        domain       minimum length       release
+===========  ===========  ===================  ===============================
+``rst_n``    core         16 ``clk`` cycles    any time, synchronized inside
+``hresetn``  fabric       4 ``hclk`` cycles    on an ``hclk`` edge (AHB-Lite)
+===========  ===========  ===================  ===============================
 
-Budgets count from the mean clock arrival at the block's registers.
+Either reset can be asserted alone or with the other, at any time and with
+traffic running. No port accepts a transfer while the logic behind it is in
+reset.
 
-=============================================  ========  =========
-interface                                      input     output
-=============================================  ========  =========
-candidate bus (``cand_valid``, ``cand_data``)  650 ps
-``cand_ready``                                           650 ps
-flow output (``flow_valid``, ``flow_data``)              450 ps
-``flow_ready``                                 450 ps
-AHB-Lite and ``irq`` (``hclk``)                1.0 ns    1.0 ns
-scan ports (shift, 10 ns)                      3.0 ns    3.0 ns
-=============================================  ========  =========
+A core reset alone drops ``cand_ready`` at the second ``clk`` edge after
+``rst_n`` is first sampled low and clears the whole core domain one edge
+later, when ``flow_valid`` falls. Pixels whose flow words were not taken by
+that edge are lost, and the gather unit must send them again if it needs
+them. The fabric registers keep their values. After release ``cand_ready``
+stays low until the configuration has been copied to the core. With ``hclk``
+running and ``hresetn`` high it rises within 64 ``clk`` cycles of the first
+edge that samples ``rst_n`` high. The gather unit can then resume with any
+stream, because the first accepted pixel loads the rotation. ``FRAME_COUNT`` reads zero after the next status transfer, and
+status events not yet transferred are lost.
 
-Every input is assumed driven by ``BUFx4_ASAP7_75t_R`` and every output
-loaded with 10 fF. Each port except the two clocks has a ``BUFx4f`` of its
-own next to its pin, which may be resized by repair. ``cand_ready``,
-``flow_valid``, ``flow_data``, ``hreadyout`` and ``irq`` come from flops
-through that buffer alone.
+A fabric reset alone returns every register to its reset value, clears
+``STATUS``, ``FRAME_COUNT`` and ``irq``, and sends the default configuration
+to the core. The core keeps running, and pixels accepted after the transfer
+lands use the defaults. The slave answers nothing while ``hresetn`` is low
+and accepts a transfer in the first cycle after it rises.
 
-Test
-----
+The cycle-exact rules are in the interface specification, Resets.
 
-In functional operation the SoC ties ``test_mode``, ``scan_en`` and
-``scan_in`` to 0, and ``scan_out`` is then 0. In scan test ``test_mode`` is
-high, the core reset synchronizer is bypassed so that ``rst_n`` controls the
-core domain directly, and 16 chains shift at 10 ns: chains 0 to 14 on
-``clk`` and chain 15 on ``hclk``. The chains invert, because ``SDFHx1`` has
-only a QN output. The two flops of the core reset synchronizer are not on a
-chain.
+Timing
+------
 
-Pins and floorplan
-------------------
+Port budgets are the part of the cycle that the SoC may use outside the
+block. They count from the mean arrival of the clock at the block's
+registers, not from the clock pin. The SoC must therefore balance its own
+registers on these paths to that arrival. Every minimum delay is 0. Inputs
+must hold until the mean arrival, and outputs change no earlier than it.
+Sign-off holds the block's port registers within 30 ps of the mean, and run
+08 measured 28.8 ps.
 
-The candidate bus and ``cand_ready``, ``clk`` and ``rst_n`` sit on the south
-edge, candidate k's pins below its cost unit. The flow output, AHB-Lite,
-``irq``, ``hclk`` and ``hresetn`` sit on the north edge. Scan inputs are on
-the west edge and scan outputs on the east. Long edges use M3 and M5, short
-edges M4 and M6. The block uses no metal above M7, so the SoC may route over
-it on the layers that its own stack has.
+==========================================  ======  =======  ========
+interface                                   clock   input    output
+==========================================  ======  =======  ========
+``cand_valid``, ``cand_data``               clk     650 ps
+``cand_ready``                              clk              650 ps
+``flow_valid``, ``flow_data``               clk              450 ps
+``flow_ready``                              clk     450 ps
+AHB-Lite, ``hresetn`` and ``irq``           hclk    1.0 ns   1.0 ns
+every port in scan shift                    both    3.0 ns   3.0 ns
+==========================================  ======  =======  ========
+
+In shift, chains 0 to 14 and the core ports are timed on ``clk``, and chain 15
+and the fabric ports on ``hclk``. Sign-off checks the block's own side of
+every path at SS, TT and FF with the margins below.
+
+=============================  ============================================
+item                           value
+=============================  ============================================
+``clk`` uncertainty            30 ps setup, 8 ps hold
+``hclk`` uncertainty           75 ps setup, 8 ps hold
+on-chip variation              5% early and late, on cells and nets
+SRAM derate                    10% early and late on both macros, because
+                               the kit gives them a typical view only
+crossings between the clocks   at most 1.0 ns, no hold check
+``rst_n`` to its synchronizer  at most 1.0 ns, no hold check
+=============================  ============================================
+
+Figures on paths through an SRAM are estimates, because they rest on that
+typical-only view at every corner. No SRAM lies on a path to or from a port.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each Liberty model holds one corner and is written in an OpenROAD session
+that loads that corner alone. With several corners loaded, the fast model
+would take the slow corner's delays and hide hold misses at the top. The
+models are written from the routed database with the extracted parasitics,
+propagated clocks and the functional constraints. The driving cell is
+removed from those constraints first, because the model would otherwise count
+it into every arc.
+
+A model contains the setup and hold arcs of every input, the clock-to-output
+arcs as tables of load, the pin capacitances and limits, and the delay of each
+clock tree. OpenROAD writes the arcs at the corner's nominal delays. The
+derates, the clock uncertainty, the port budgets and the output load are left
+out. The SoC applies its own derates and uncertainty to the block when it
+times the top. The models describe the functional mode only. The test ports
+have a capacitance and no arc, and shift is timed inside the block against
+the budgets above. ``rst_n`` has a setup arc in the models, which the SoC
+need not meet, because ``rst_n`` is asynchronous and passes the block's own
+synchronizer.
+
+Clock tree delay in the models of run 08, from the clock pin to the
+registers (the models' minimum and maximum clock tree paths):
+
+=========  ==============  ==============  ==============
+clock      SS (ps)         TT (ps)         FF (ps)
+=========  ==============  ==============  ==============
+``clk``    236 to 328      188 to 268      164 to 240
+``hclk``   123 to 161      99 to 131       87 to 115
+=========  ==============  ==============  ==============
 
 Power
 -----
 
-VDD and VSS straps on M7 are the block's supply pins. The block's share of
-the SoC's static IR budget is 3% per rail. For IR analysis each
-``fakeram_256x128`` counts 3.0 mW and each ``fakeram_256x64`` 2.0 mW.
+VDD and VSS are the block's only supplies, and its M7 straps are its supply
+pins. Each rail has 26 vertical straps, 0.544 um wide, at a pitch of 9.0 um,
+running from y 2.91 to 154.40 um (run 08). The abstract lists the lower
+layers of the grid under the same pins, and the SoC connects on M7 alone.
+The abstract obstructs M1 to M7 over the whole outline, and the SoC's stack
+also ends at M7. No SoC wire can therefore cross the block, and signals reach
+it only at the edge pins above.
+
+The supply enters at the feed points, a regular array on the M7 straps that
+the floorplan stage writes into ``signoff/chondrite_ofe.power.toml``. Run 08
+used the points below.
+
+=====  ======  ================================  ================================
+rail   points  x (um)                            y (um)
+=====  ======  ================================  ================================
+VDD    104     3.832 to 219.832, every 18 um     11.913 to 137.913, every 18 um
+VSS    104     3.160 to 219.160, every 18 um     11.529 to 137.529, every 18 um
+=====  ======  ================================  ================================
+
+The block's static IR analysis takes these points as ideal sources. Its drop
+adds to the drop of the SoC's grid up to the points, and the two together
+must stay within 3% per rail. The SoC's grid therefore gets 3% minus the
+block's own drop, from the supply to every feed point. A supply that reaches
+the straps only at the block's edges is not what the analysis assumed, and
+needs an analysis of its own. The analysis runs at the typical corner
+(0.7 V), where 3% is 21 mV.
+
+=====  ===================  ===================  =====================
+rail   limit, both levels   block (run 08)       left to the SoC
+=====  ===================  ===================  =====================
+VDD    21.0 mV (3%)         7.94 mV (1.13%)      13.06 mV (1.87%)
+VSS    21.0 mV (3%)         7.81 mV (1.12%)      13.19 mV (1.88%)
+=====  ===================  ===================  =====================
+
+These drops are estimates, because the macros count as the assumed 3.0 mW for
+each ``fakeram_256x128`` and 2.0 mW for each ``fakeram_256x64`` (85.0 mW in
+all on the workload, run 08). The release run renews them, and the SoC's
+share follows the new figure.
+
+Test
+----
+
+The block has full scan with 16 chains. Chains 0 to 14 hold the ``clk`` flops
+and chain 15 the ``hclk`` flops, and no chain changes clock. Clock gates
+(``ICGx1``) take ``scan_en`` on their SE pin and run during shift. The two
+flops of the core reset synchronizer are the only flops that are not on a
+chain.
+
+===============  =================================  ================================
+signal           functional operation               scan test
+===============  =================================  ================================
+``test_mode``    held at 0 by the SoC               held at 1 for the whole test
+``scan_en``      held at 0 by the SoC               1 while shifting, 0 to capture
+``scan_in``      held at 0 by the SoC               chain data
+``scan_out``     0, gated by ``test_mode``          chain data
+``clk``          1.0 GHz                            10 ns tester clock
+``hclk``         400 MHz                            10 ns tester clock
+``rst_n``        through the reset synchronizer     drives the core reset and the
+                                                    ``cand_ready`` block directly
+===============  =================================  ================================
+
+``test_mode`` and ``scan_en`` are held by case analysis in both modes, and
+their own delays are not timed. The test program must change them only with
+time to settle before the next clock edge.
+
+Every flop inverts, because ``SDFHx1`` has only a QN output. The last flop
+drives ``scan_out`` through an AND gate with ``test_mode``, which does not
+invert. A bit applied at ``scan_in`` before a shift edge appears at
+``scan_out`` N edges later, where N is the chain's length. It is inverted when
+N is odd and true when N is even. Chains are stitched by location after global placement,
+and their order is read from the netlist of each build.
+
+============================================  ======  =====  ====================
+chains                                        clock   flops  at ``scan_out``
+============================================  ======  =====  ====================
+0, 2, 5, 7, 10, 12                            clk     747    inverted
+1, 3, 4, 6, 8, 9, 11, 13, 14                  clk     748    true
+15                                            hclk    364    true
+============================================  ======  =====  ====================
+
+These are the lengths of run 08, 11,578 flops in all. The next full run with
+the current floorplan stitches the chains again and renews them.
 
 Hand-off views
 --------------
 
-``make views`` writes them to ``build/flow/views/``:
+``make views`` builds the routed design and writes the views to
+``build/flow/views/``.
 
-==============================  ===============================================
-file                            contents
-==============================  ===============================================
-``chondrite_ofe.gds``           layout, SRAMs as the kit's black boxes
-``chondrite_ofe.lef``           abstract, M7 on top
-``chondrite_ofe_ss.lib``        timing model at SS, TT and FF (``_tt``, ``_ff``)
-``chondrite_ofe.v``             netlist without fill and taps
-``chondrite_ofe.spef``          extracted parasitics (the kit has one rule set)
-``func.sdc``, ``shift.sdc``     the block's constraints
-==============================  ===============================================
+=============================  ===================================================
+file                           contents
+=============================  ===================================================
+``chondrite_ofe.gds``          layout, with the SRAMs as black-box cells because
+                               the kit has no layout for them
+``chondrite_ofe.lef``          abstract with M7 on top, pins, supply straps and
+                               obstructions
+``chondrite_ofe_ss.lib``       timing model at SS (0.63 V, 100 C)
+``chondrite_ofe_tt.lib``       timing model at TT (0.70 V, 25 C)
+``chondrite_ofe_ff.lib``       timing model at FF (0.77 V, 0 C)
+``chondrite_ofe.v``            netlist without fill, taps or supply pins
+``chondrite_ofe.spef``         extracted parasitics, one set for every corner
+                               because the kit has one rule set
+``func.sdc``                   constraints of the functional mode
+``shift.sdc``                  constraints of scan shift
+=============================  ===================================================
 
-Each timing model is written in a session with its own corner alone, and
-from constraints without the input driving cell, which the model would
-otherwise count into every arc.
+The two SDC files are written by the timer from the routed design, with every
+budget tied to the register that stood nearest the mean clock arrival at SS.
+They can be read without the ``signoff`` installation. A netlist with supply
+pins and taps is written to ``build/flow/final/chondrite_ofe_power.v``.
+
+``make check-views`` loads the views with a short script of the project's
+own.
