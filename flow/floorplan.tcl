@@ -87,8 +87,9 @@ make_tracks M6 -x_offset 0.012 -x_pitch 0.048 -y_offset 0.016 -y_pitch 0.064
 make_tracks M7 -x_offset 0.016 -x_pitch 0.064 -y_offset 0.016 -y_pitch 0.064
 
 # macro sandwiches
-# a bank column holds the 256x64 above the 256x128, with a row halo at each end, in a 130 um middle band.
-# the south band keeps the input registers and cost units near their pins, and the north band takes the rest.
+# a bank column holds the 256x64 on top of the 256x128, with a row halo at each end. the u sandwich takes the west edge
+# and the ur sandwich the east edge, each a 36 um channel between its two columns, whose pins face the channel.
+# the centre between them holds the left path, selection, fallback, conversion and the output queue.
 set core [$block getCoreArea]
 set core_left [expr {[$core xMin] / double($dbu)}]
 set core_bottom [expr {[$core yMin] / double($dbu)}]
@@ -97,11 +98,9 @@ set core_top [expr {[$core yMax] / double($dbu)}]
 set halo 2.0
 set wide_height 84.0
 set column_width 16.72
-set middle_band [expr {$wide_height + 42.0 + 2 * $halo}]
+set channel_width 36.0
+set sandwich_width [expr {2 * $column_width + $channel_width}]
 set south_band 10.0
-set middle_bottom [expr {$core_bottom + $south_band}]
-set north_band [expr {$core_top - $middle_bottom - $middle_band}]
-puts [format "floorplan: south band %.1f um, middle band %.1f um, north band %.1f um" $south_band $middle_band $north_band]
 
 proc snap_up {value pitch} {
     return [expr {ceil($value / $pitch - 1e-6) * $pitch}]
@@ -113,13 +112,16 @@ proc snap_down {value pitch} {
 
 # macro rows
 # the macros' signal pins lie on m4 at 0.060 um plus multiples of 0.288 um from their origin, so a macro whose origin is
-# a multiple of 0.048 um has them on the m4 tracks; 2.16 um is the least multiple of both that and the 0.27 um row.
+# a multiple of 0.048 um has them on the m4 tracks. the lower macro sits on 2.16 um, the least multiple of that and the
+# 0.27 um row, and the upper one abuts it, since 84 um is also a whole number of m4 pitches.
 set macro_pitch_y 2.16
+set wide_y [snap_up [expr {$core_bottom + $south_band + $halo}] $macro_pitch_y]
+set narrow_y [expr {$wide_y + $wide_height}]
+puts [format "floorplan: macro columns from y %.2f to %.2f um in core coordinates" [expr {$wide_y - $core_bottom}] [expr {$narrow_y + 42.0 - $core_bottom}]]
 
 proc place_column {path bank x orientation} {
-    global block middle_bottom halo wide_height site_width macro_pitch_y dbu
-    set wide_y [snap_up [expr {$middle_bottom + $halo}] $macro_pitch_y]
-    foreach {kind y} [list wide $wide_y narrow [snap_up [expr {$wide_y + $wide_height}] $macro_pitch_y]] {
+    global block site_width wide_y narrow_y dbu
+    foreach {kind y} [list wide $wide_y narrow $narrow_y] {
         set pattern "*${path}.u_bank${bank}_${kind}.u_macro"
         set found {}
         foreach inst [$block getInsts] {
@@ -134,42 +136,25 @@ proc place_column {path bank x orientation} {
         $inst setOrient $orientation
         $inst setLocation [expr {round([snap_down $x $site_width] * $dbu)}] [expr {round($y * $dbu)}]
         $inst setPlacementStatus FIRM
+        puts [format "floorplan: %s at x %.3f y %.3f um (core), %s" [$inst getName] [expr {[snap_down $x $site_width] - $::core_left}] [expr {$y - $::core_bottom}] $orientation]
     }
 }
 
-set channels {u_path_ul 26.0 u_path_u 22.0 u_path_ur 22.0}
-set present {}
-foreach {path channel} $channels {
-    foreach inst $macros {
-        if {[string match "*${path}.*" [$inst getName]]} {
-            lappend present $path
-            break
-        }
+set paths {}
+foreach inst $macros {
+    if {[regexp {(u_path_u[lr]?)\.} [$inst getName] -> path] && $path ni $paths} {
+        lappend paths $path
     }
 }
-set sandwich_width [dict create]
-foreach {path channel} $channels {
-    dict set sandwich_width $path [expr {2 * $column_width + $channel}]
+if {[lsort $paths] ne {u_path_u u_path_ur}} {
+    error "floorplan: the plan has sandwiches for u_path_u and u_path_ur, the netlist has macros of [lsort $paths]"
 }
-set placed {}
-if {"u_path_ul" in $present} {
-    set x $core_left
-    place_column u_path_ul 0 $x MY
-    place_column u_path_ul 1 [expr {$x + $column_width + 26.0}] R0
-    lappend placed u_path_ul
-}
-if {"u_path_u" in $present} {
-    set x [expr {($core_left + $core_right) / 2 - [dict get $sandwich_width u_path_u] / 2}]
-    place_column u_path_u 0 $x MY
-    place_column u_path_u 1 [expr {$x + $column_width + 22.0}] R0
-    lappend placed u_path_u
-}
-if {"u_path_ur" in $present} {
-    set x [expr {$core_right - [dict get $sandwich_width u_path_ur]}]
-    place_column u_path_ur 0 $x MY
-    place_column u_path_ur 1 [expr {$x + $column_width + 22.0}] R0
-    lappend placed u_path_ur
-}
+set west $core_left
+place_column u_path_u 0 $west MY
+place_column u_path_u 1 [expr {$west + $column_width + $channel_width}] R0
+set east [expr {$core_right - $sandwich_width}]
+place_column u_path_ur 0 $east MY
+place_column u_path_ur 1 [expr {$east + $column_width + $channel_width}] R0
 foreach inst $macros {
     if {[$inst getPlacementStatus] ne "FIRM"} {
         error "floorplan: macro [$inst getName] belongs to no sandwich"
@@ -182,8 +167,11 @@ foreach inst $macros {
     if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
         error "floorplan: macro [$inst getName] leaves the core"
     }
-    if {([$box xMin] - [$core xMin]) % [$site getWidth] || ([$box yMin] - [$core yMin]) % [$site getHeight]} {
-        error "floorplan: macro [$inst getName] is off the placement grid"
+    if {([$box xMin] - [$core xMin]) % [$site getWidth]} {
+        error "floorplan: macro [$inst getName] is off the site grid"
+    }
+    if {[string match *_wide.u_macro [$inst getName]] && ([$box yMin] - [$core yMin]) % [$site getHeight]} {
+        error "floorplan: macro [$inst getName] is off the row grid"
     }
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
@@ -214,7 +202,7 @@ tapcell -distance $tap_distance \
     -halo_width_y $halo
 
 # pins
-# pins on the north and south edges use m3 and m5, those on the west and east edges m4 and m6.
+# pins on the north and south edges use m3 and m5.
 set candidate_slots 33
 set slot_width [expr {$core_width / $candidate_slots}]
 proc bottom_region {first_slot last_slot} {
@@ -241,7 +229,7 @@ for {set bit 600} {$bit < 900} {incr bit} {
 }
 set_io_pin_constraint -region [bottom_region 12 20] -pin_names $names
 
-# flow output east of centre, ahb-lite west of centre
+# flow output over the east half of the centre, ahb-lite over the u sandwich
 set flow_names {}
 set ahb_names {}
 foreach port [$block getBTerms] {
@@ -253,21 +241,43 @@ foreach port [$block getBTerms] {
         lappend ahb_names $name
     }
 }
-set centre [expr {$margin + $core_width / 2}]
-set_io_pin_constraint -region [format "top:%.3f-%.3f" $centre [expr {$margin + $core_width}]] -pin_names $flow_names
-set_io_pin_constraint -region [format "top:%.3f-%.3f" $margin $centre] -pin_names $ahb_names
+set centre_left [expr {$core_left + $sandwich_width}]
+set centre_right [expr {$core_right - $sandwich_width}]
+set flow_left [expr {($centre_left + $centre_right) / 2}]
+# the flow pins are spread evenly, in bit order, over their span, because the pin placer packs them into its west end
+# before any cell has a place, and the output queue then spreads east of them
+set flow_names [lsort -dictionary $flow_names]
+set flow_step [expr {($centre_right - $flow_left - 2.0) / ([llength $flow_names] - 1)}]
+set index 0
+foreach name $flow_names {
+    set layer [expr {$index % 2 ? "M5" : "M3"}]
+    set pitch [expr {$layer eq "M5" ? 0.048 : 0.036}]
+    set offset [expr {$layer eq "M5" ? 0.012 : 0.009}]
+    set x [expr {round(($flow_left + 1.0 + $index * $flow_step - $offset) / $pitch) * $pitch + $offset}]
+    place_pin -pin_name $name -layer $layer -location [list $x [expr {$die_height - 0.05}]] -force_to_die_boundary
+    incr index
+}
+set_io_pin_constraint -region [format "top:%.3f-%.3f" $core_left [expr {$core_left + $sandwich_width}]] -pin_names $ahb_names
 
-# test ports on the short edges
+# test ports on the short edges, on m6 above the bank columns
+# chains start in the south band, so the scan inputs sit low on the west edge, and the fabric chain's input high by the register file
 set west_names {test_mode scan_en}
+set south_west_names {}
 set east_names {}
 for {set bit 0} {$bit < 16} {incr bit} {
-    lappend west_names "scan_in\[$bit\]"
+    if {$bit < 15} {
+        lappend south_west_names "scan_in\[$bit\]"
+    } else {
+        lappend west_names "scan_in\[$bit\]"
+    }
     lappend east_names "scan_out\[$bit\]"
 }
-set_io_pin_constraint -region left:* -pin_names $west_names
+set_io_pin_constraint -region [format "left:%.3f-%.3f" $core_bottom [expr {$core_bottom + 40.0}]] -pin_names $south_west_names
+set_io_pin_constraint -region [format "left:%.3f-%.3f" [expr {$core_top - 40.0}] $core_top] -pin_names $west_names
 set_io_pin_constraint -region right:* -pin_names $east_names
 
-place_pins -hor_layers {M4 M6} -ver_layers {M3 M5} -min_distance 0.144 -corner_avoidance 2.0
+# m6 alone on the short edges, which carry only the test ports
+place_pins -hor_layers {M6} -ver_layers {M3 M5} -min_distance 0.144 -corner_avoidance 2.0
 
 # power grid
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

@@ -6,8 +6,47 @@ set_repair_dont_use
 read_constraints func
 set_wire_estimates
 
+# sandwich fences
+# each upper path's cells are fenced into the channel between its two bank columns for global placement only, because
+# its cost inputs and results pulled about a tenth of its cell area into the centre behind the bank 1 column. the
+# fences go again before legalization, so that repair, hold and clock buffers may stand anywhere.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set fences {}
+foreach path {u_path_u u_path_ur} {
+    set columns {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] && [string match ${path}.* [$inst getName]]} {
+            lappend columns [$inst getBBox]
+        }
+    }
+    set left [tcl::mathfunc::min {*}[lmap box $columns {$box xMax}]]
+    set right [tcl::mathfunc::max {*}[lmap box $columns {$box xMin}]]
+    set bottom [tcl::mathfunc::min {*}[lmap box $columns {$box yMin}]]
+    set top [tcl::mathfunc::max {*}[lmap box $columns {$box yMax}]]
+    set halo [expr {round(2.0 * $dbu)}]
+    set region [odb::dbRegion_create $block ${path}_channel]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region $left [expr {$bottom - $halo}] $right [expr {$top + $halo}]
+    set group [odb::dbGroup_create $region ${path}_cells]
+    set members 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || ![string match ${path}.* [$inst getName]]} continue
+        $group addInst $inst
+        incr members
+    }
+    puts [format "global_place: %s fenced in x %.2f to %.2f um, %d cells" $path [expr {$left / double($dbu)}] [expr {$right / double($dbu)}] $members]
+    lappend fences $region $group
+}
+
 # global placement
-global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+# buffers that timing-driven placement keeps would join no fence, so none are kept and placement repair buffers instead
+global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1 -keep_resize_below_overflow 0
+
+foreach {region group} $fences {
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+}
 
 # clock domain of a register
 proc clock_of {net {depth 0}} {
@@ -83,16 +122,35 @@ set core_flops [lsort -integer -index 0 [dict get $flops clk]]
 set count [llength $core_flops]
 for {set chain 0} {$chain < 15} {incr chain} {
     set strip [lrange $core_flops [expr {$chain * $count / 15}] [expr {($chain + 1) * $count / 15 - 1}]]
-    # serpentine in 5 um bands within the strip
-    set ordered {}
+
+    # flops of one clock gate stay together
+    # a hop between two gated clocks meets a skew that the shift path, with no logic, can only absorb with hold cells.
+    # the gates' groups follow one another from south to north, each a serpentine in 5 um bands.
+    set groups {}
     foreach flop $strip {
-        set band [expr {[lindex $flop 1] / 5000}]
-        set key [expr {$band % 2 ? -[lindex $flop 0] : [lindex $flop 0]}]
-        lappend ordered [list $band $key [lindex $flop 2]]
+        dict lappend groups [[[lindex $flop 2] findITerm CLK] getNet] $flop
     }
-    set ordered [lsort -integer -index 1 $ordered]
-    set ordered [lsort -integer -index 0 $ordered]
-    dict set chains $chain [list clk [lmap flop $ordered {lindex $flop 2}]]
+    set group_order {}
+    dict for {net members} $groups {
+        set sum 0
+        foreach flop $members {
+            incr sum [lindex $flop 1]
+        }
+        lappend group_order [list [expr {$sum / [llength $members]}] $net]
+    }
+    set ordered {}
+    foreach entry [lsort -integer -index 0 $group_order] {
+        set serpentine {}
+        foreach flop [dict get $groups [lindex $entry 1]] {
+            set band [expr {[lindex $flop 1] / 5000}]
+            set key [expr {$band % 2 ? -[lindex $flop 0] : [lindex $flop 0]}]
+            lappend serpentine [list $band $key [lindex $flop 2]]
+        }
+        set serpentine [lsort -integer -index 1 $serpentine]
+        set serpentine [lsort -integer -index 0 $serpentine]
+        lappend ordered {*}[lmap flop $serpentine {lindex $flop 2}]
+    }
+    dict set chains $chain [list clk $ordered]
 }
 set fabric_flops [lsort -integer -index 1 [dict get $flops hclk]]
 dict set chains 15 [list hclk [lmap flop $fabric_flops {lindex $flop 2}]]
@@ -100,7 +158,7 @@ dict set chains 15 [list hclk [lmap flop $fabric_flops {lindex $flop 2}]]
 set test_mode [$block findNet test_mode]
 set and_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
 set report [open $out/scan_chains.txt w]
-puts $report [format "%-6s %-6s %7s  %s" chain clock length "first ... last"]
+puts $report [format "%-6s %-6s %7s %13s  %s" chain clock length "clock changes" "first ... last"]
 dict for {chain entry} $chains {
     lassign $entry domain members
     if {![llength $members]} {
@@ -119,7 +177,14 @@ dict for {chain entry} $chains {
 
     # stitch
     set previous [[lindex [$block findBTerm "scan_in\[$chain\]"] 0] getNet]
+    set previous_clock ""
+    set clock_changes 0
     foreach inst $members {
+        set clock [[$inst findITerm CLK] getNet]
+        if {$previous_clock ne "" && $clock ne $previous_clock} {
+            incr clock_changes
+        }
+        set previous_clock $clock
         [$inst findITerm SI] connect $previous
         set previous [[$inst findITerm QN] getNet]
         if {$previous eq "NULL"} {
@@ -147,7 +212,7 @@ dict for {chain entry} $chains {
     $gate setLocation {*}$last_location
     $gate setPlacementStatus PLACED
 
-    puts $report [format "%-6d %-6s %7d  %s ... %s" $chain $domain [llength $members] [[lindex $members 0] getName] [[lindex $members end] getName]]
+    puts $report [format "%-6d %-6s %7d %13d  %s ... %s" $chain $domain [llength $members] $clock_changes [[lindex $members 0] getName] [[lindex $members end] getName]]
 }
 close $report
 puts [exec cat $out/scan_chains.txt]
