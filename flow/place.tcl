@@ -1,5 +1,6 @@
 source $::env(FLOW_SCRIPTS)/setup.tcl
 set out $::env(STAGE_DIR)
+file delete $out/electrical.txt
 
 read_db $::env(GLOBAL_PLACE_DB)
 read_constraints func
@@ -45,12 +46,15 @@ report_summary $out/timing_before_repair.txt
 # repair at both corners
 # SLVT joins the candidates for repair only, and the share is reported against the limit.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R SDF* ICG* DFF* DHL* DLL*}
-# the test inputs switch in shift, so their trees are built with the case analysis lifted
-unset_case_analysis [get_ports {test_mode scan_en}]
+# every test input switches in shift, so the nets of scan_in, scan_en, test_mode, the chains and scan_out are
+# repaired with the case analysis lifted; held at 0 they show the repair no transition at all
+set test_inputs [get_ports {test_mode scan_en scan_in[*]}]
+unset_case_analysis $test_inputs
 repair_design -slew_margin 10 -cap_margin 10
-set_case_analysis 0 [get_ports {test_mode scan_en}]
+report_electrical $out/electrical.txt "func, test inputs free"
+set_case_analysis 0 $test_inputs
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10
-repair_timing -hold -hold_margin 10 -allow_setup_violations
+# hold is left to the clock tree stage, since against ideal clocks it only pads paths that the tree changes anyway
 detailed_placement
 check_placement -verbose
 global_connect
@@ -60,6 +64,7 @@ check_supplies
 estimate_parasitics -placement
 check_constraints
 report_summary $out/timing.txt
+report_electrical $out/electrical.txt func
 report_checks -path_delay max -corner ss -group_path_count 5 -format end > $out/worst_paths.txt
 report_checks -path_delay max -corner ss -fields {slew cap} -digits 1 >> $out/worst_paths.txt
 report_checks -path_delay min -corner ff -digits 1 >> $out/worst_paths.txt
@@ -82,6 +87,9 @@ puts $channel $share
 close $channel
 
 write_db $out/chondrite_ofe.odb
+read_constraints shift
+estimate_parasitics -placement
+report_electrical $out/electrical.txt shift
 
 # picture of the placed design
 save_image -resolution 0.25 $out/layout.png

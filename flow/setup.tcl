@@ -98,3 +98,16 @@ proc report_summary {path} {
     close $channel
     puts [exec cat $path]
 }
+
+# worst slew, capacitance and fanout against their limits, appended to a report under a label
+proc report_electrical {path label} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -max_fanout -digits 3
+    set worst [string trim [sta::redirect_string_end]]
+    set channel [open $path a]
+    puts $channel "== $label"
+    puts $channel [format "violations: slew %d, capacitance %d, fanout %d" \
+        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+    puts $channel $worst
+    close $channel
+}
