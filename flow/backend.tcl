@@ -154,3 +154,173 @@ proc balance_port_registers {clock inputs outputs tolerance buffer} {
     }
     puts [report_port_registers $clock $inputs $outputs]
 }
+
+# sinks split in halves across their longer side until each part spans at most span dbu (half perimeter)
+proc split_sinks {sinks span} {
+    set xs [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
+    set ys [lsort -integer [lmap sink $sinks {lindex $sink 2}]]
+    set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+    set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+    if {$width + $height <= $span || [llength $sinks] < 2} {
+        return [list $sinks]
+    }
+    set index [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -integer -index $index $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $span] [split_sinks [lrange $sorted $half end] $span]]
+}
+
+# gives each clock leaf a driver within reach of its registers
+# the tree builder stops at the branch points of its h-tree, so on a gated clock whose registers are spread (the left
+# path's state of one stream, 192 flops over about 80 x 60 um) one leaf buffer drove registers 30 to 50 um away, and the
+# leaf wire set the clock pin slew. each leaf driver (tree buffer or clock gate) whose registers span more than span_um
+# is cloned on the same input nets, one clone for each part of its registers, and every driver stands at its part's
+# centre, so the tree keeps its depth and its balance.
+proc split_clock_leaves {span_um} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set span [expr {round($span_um * $dbu)}]
+    set drivers {}
+    foreach inst [$block getInsts] {
+        set master_name [[$inst getMaster] getName]
+        if {[string match clkbuf* [$inst getName]] || [string match ICG* $master_name]} {
+            lappend drivers $inst
+        }
+    }
+    set leaves 0
+    set clones 0
+    foreach inst $drivers {
+        set output ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set output $iterm
+            }
+        }
+        if {$output eq "" || [$output getNet] eq "NULL"} continue
+        set net [$output getNet]
+        set sinks {}
+        set dummies {}
+        set branches 0
+        foreach iterm [$net getITerms] {
+            if {$iterm eq $output} continue
+            # the builder's dummy loads stay with the first part's driver
+            if {[string match clkload* [[$iterm getInst] getName]]} {
+                lappend dummies [$iterm getInst]
+                continue
+            }
+            if {![is_register [$iterm getInst]]} {
+                incr branches
+                continue
+            }
+            lassign [$iterm getAvgXY] found x y
+            lappend sinks [list $iterm $x $y]
+        }
+        if {![llength $sinks]} continue
+        incr leaves
+        set master [$inst getMaster]
+        set parts [split_sinks $sinks $span]
+        # a driver that also feeds further branches keeps its place, and every part of its registers gets a clone
+        set part_index [expr {$branches ? 1 : 0}]
+        lassign [$output getAvgXY] found driver_x driver_y
+        foreach part $parts {
+            if {$branches} {
+                set reach 0
+                foreach sink $part {
+                    set reach [expr {max($reach, abs([lindex $sink 1] - $driver_x) + abs([lindex $sink 2] - $driver_y))}]
+                }
+                if {$reach <= $span} continue
+            }
+            set sum_x 0
+            set sum_y 0
+            foreach sink $part {
+                incr sum_x [lindex $sink 1]
+                incr sum_y [lindex $sink 2]
+            }
+            set x [expr {round($sum_x / double([llength $part]) - [$master getWidth] / 2.0)}]
+            set y [expr {round($sum_y / double([llength $part]) - [$master getHeight] / 2.0)}]
+            if {$part_index == 0} {
+                set driver $inst
+            } else {
+                set name "[$inst getName]_split$part_index"
+                set driver [odb::dbInst_create $block $master $name]
+                foreach iterm [$inst getITerms] {
+                    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                        [$driver findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+                    }
+                }
+                set part_net [odb::dbNet_create $block "[$net getName]_split$part_index"]
+                $part_net setSigType CLOCK
+                [$driver findITerm [[$output getMTerm] getName]] connect $part_net
+                foreach sink $part {
+                    set iterm [lindex $sink 0]
+                    $iterm disconnect
+                    $iterm connect $part_net
+                }
+                incr clones
+            }
+            $driver setLocation $x $y
+            $driver setPlacementStatus PLACED
+            if {$part_index == 0} {
+                foreach dummy $dummies {
+                    $dummy setLocation $x $y
+                    $dummy setPlacementStatus PLACED
+                }
+            }
+            incr part_index
+        }
+    }
+    puts [format "split_clock_leaves: %d leaf drivers, %d clones for parts wider than %.0f um" $leaves $clones $span_um]
+}
+
+# worst clock pin slew of the registers over the loaded corners, in ps
+proc report_clock_pin_slew {label} {
+    set worst 0.0
+    set worst_pin ""
+    set over 0
+    foreach pin [get_pins -hierarchical */CLK] {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {$inst eq "NULL" || ![is_register $inst]} continue
+        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        if {$slew > 60.0} {
+            incr over
+        }
+        if {$slew > $worst} {
+            set worst $slew
+            set worst_pin [get_full_name $pin]
+        }
+    }
+    return [format "clock pin slew%s: worst %.1f ps at %s, %d pins over 60 ps" $label $worst $worst_pin $over]
+}
+
+# longest distance from a register's clock pin to the cell that drives it, in um
+proc report_clock_leaf_reach {label} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set longest 0.0
+    set longest_pin ""
+    set over 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} continue
+        lassign [$driver getAvgXY] found driver_x driver_y
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] || ![is_register [$iterm getInst]]} continue
+            lassign [$iterm getAvgXY] found x y
+            set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
+            if {$distance > 20.0} {
+                incr over
+            }
+            if {$distance > $longest} {
+                set longest $distance
+                set longest_pin "[[$iterm getInst] getName] from [[$driver getInst] getName]"
+            }
+        }
+    }
+    return [format "clock leaf reach%s: longest %.1f um, %d register clock pins over 20 um from their driver (%s)" $label $longest $over $longest_pin]
+}

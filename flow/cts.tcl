@@ -29,6 +29,14 @@ clock_tree_synthesis \
     -balance_levels \
     -apply_ndr none \
     -repair_clock_nets
+set_wire_estimates
+estimate_parasitics -placement
+puts [report_clock_pin_slew " as built"]
+puts [report_clock_leaf_reach " as built"]
+split_clock_leaves 20
+estimate_parasitics -placement
+puts [report_clock_pin_slew " with split leaves"]
+puts [report_clock_leaf_reach " with split leaves"]
 
 # srams join the nearest leaf of their own clock's ungated tree
 foreach entry $macro_clocks {
@@ -78,6 +86,7 @@ check_constraints
 report_summary $out/timing_func.txt
 puts [report_port_registers clk $clk_inputs $clk_outputs " after repair"]
 puts [report_port_registers hclk $hclk_inputs $hclk_outputs " after repair"]
+puts [report_clock_pin_slew " after repair"]
 report_checks -path_delay max -corner ss -group_path_count 5 -format end > $out/worst_paths.txt
 report_checks -path_delay max -corner ss -fields {slew cap} -digits 1 >> $out/worst_paths.txt
 report_checks -path_delay min -corner ff -digits 1 >> $out/worst_paths.txt
