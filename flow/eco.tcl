@@ -35,8 +35,9 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 # no buffer removal on a routed database; that move also crashed the resizer here (signal 11 in stitchTrees)
-repair_timing -setup -setup_margin 0 -max_passes 5 -skip_buffer_removal
-repair_timing -hold -hold_margin 3 -allow_setup_violations
+# a few ps of margin against the difference between this extraction and sign-off's own, which left +6.8 ps setup and +0.2 ps hold
+repair_timing -setup -setup_margin 5 -max_passes 5 -skip_buffer_removal
+repair_timing -hold -hold_margin 5 -allow_setup_violations
 detailed_placement
 check_placement -verbose
 foreach inst $locked {
