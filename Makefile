@@ -34,6 +34,12 @@ KIT_VIEWS := $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/KLayout/asap7.lyt $(KIT)
 LIB_SOURCES := $(foreach corner,SS FF TT,$(foreach flavour,LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)_$(corner)_nldm_2*.lib.gz)) $(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_SEQ_$(flavour)_$(corner)_nldm_220123.lib)) $(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_$(corner)_nldm_220122.lib.gz)) \
 	$(KIT)/lib/NLDM/fakeram_256x128.lib $(KIT)/lib/NLDM/fakeram_256x64.lib
 
+STACK_LEF := $(STACK)/asap7_tech_m7.lef
+STACK_LYT := $(STACK)/asap7_m7.lyt
+STACK_RC := $(STACK)/setRC_m7.tcl
+STACK_RCX := $(STACK)/rcx_m7.rules
+check_stack = tclsh scripts/check_stack.tcl -lef $(1) -lyt $(2) -rc $(3) -rcx $(4)
+
 $(STACK)/inputs.md5: flow/stack.tcl scripts/check_stack.tcl $(KIT_VIEWS) $(LIB_SOURCES) FORCE
 	$(content_stamp)
 
@@ -43,20 +49,31 @@ $(STACK)/done: $(STACK)/inputs.md5
 	@for lib in $(LIB_SOURCES); do \
 	  case $$lib in *.gz) gunzip -c $$lib > $(LIBS)/$$(basename $$lib .gz) ;; *) cp $$lib $(LIBS)/ ;; esac; \
 	done
-	tclsh scripts/check_stack.tcl -lef $(STACK)/asap7_tech_m7.lef -lyt $(STACK)/asap7_m7.lyt -rc $(STACK)/setRC_m7.tcl -rcx $(STACK)/rcx_m7.rules
+	$(call check_stack,$(STACK_LEF),$(STACK_LYT),$(STACK_RC),$(STACK_RCX))
 	@# the stamp holds the derived files' md5, so later stages rerun when the stack's content changes
-	@md5sum $(STACK)/asap7_tech_m7.lef $(STACK)/asap7_m7.lyt $(STACK)/setRC_m7.tcl $(STACK)/rcx_m7.rules > $@
+	@md5sum $(STACK_LEF) $(STACK_LYT) $(STACK_RC) $(STACK_RCX) > $@
 
 stack: $(STACK)/done
 
 check-stack: $(STACK)/done
-	tclsh scripts/check_stack.tcl -lef $(STACK)/asap7_tech_m7.lef -lyt $(STACK)/asap7_m7.lyt -rc $(STACK)/setRC_m7.tcl -rcx $(STACK)/rcx_m7.rules
+	$(call check_stack,$(STACK_LEF),$(STACK_LYT),$(STACK_RC),$(STACK_RCX))
 
-# the check must reject the kit's own views
-check-stack-selftest:
-	@if tclsh scripts/check_stack.tcl -lef $(KIT)/lef/asap7_tech_1x_201209.lef -lyt $(KIT)/KLayout/asap7.lyt -rc $(KIT)/setRC.tcl -rcx $(KIT)/rcx_patterns.rules; then \
-	  echo "check-stack-selftest: the unreduced kit passed"; exit 1; \
-	else echo "check-stack-selftest: the unreduced kit is rejected, as expected"; fi
+# one kit view at a time among the derived ones, which must fail in that view's own section
+define reject_kit_view
+	@mkdir -p $(STACK)/selftest
+	@$(2) > $(STACK)/selftest/$(1).txt 2>&1; status=$$?; \
+	awk 'NR <= 10 || /^check_stack: FAIL/' $(STACK)/selftest/$(1).txt; \
+	if [ $$status -eq 1 ] && grep -q '^check_stack: $(1): ' $(STACK)/selftest/$(1).txt; then \
+	  echo "check-stack-selftest: the kit's $(1) view is rejected, as expected"; \
+	else echo "check-stack-selftest: the kit's $(1) view was not rejected by its own section (exit $$status)"; exit 1; fi
+endef
+
+check-stack-selftest: $(STACK)/done
+	$(call check_stack,$(STACK_LEF),$(STACK_LYT),$(STACK_RC),$(STACK_RCX))
+	$(call reject_kit_view,lef,$(call check_stack,$(KIT)/lef/asap7_tech_1x_201209.lef,$(STACK_LYT),$(STACK_RC),$(STACK_RCX)))
+	$(call reject_kit_view,lyt,$(call check_stack,$(STACK_LEF),$(KIT)/KLayout/asap7.lyt,$(STACK_RC),$(STACK_RCX)))
+	$(call reject_kit_view,rc,$(call check_stack,$(STACK_LEF),$(STACK_LYT),$(KIT)/setRC.tcl,$(STACK_RCX)))
+	$(call reject_kit_view,rcx,$(call check_stack,$(STACK_LEF),$(STACK_LYT),$(STACK_RC),$(KIT)/rcx_patterns.rules))
 
 # synthesis
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
@@ -162,22 +179,73 @@ $(BUILD)/final/chondrite_ofe.gds: $(BUILD)/final/chondrite_ofe.odb flow/gds.py
 final: $(BUILD)/final/chondrite_ofe.odb
 gds: $(BUILD)/final/chondrite_ofe.gds
 
-# hand-off views: abstract with m7 on top, a timing model for each corner, netlist, parasitics, constraints and gds
+# hand-off views: abstract with m7 on top, a timing model and parasitics for each corner, netlist, resolved constraints and gds
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := ss tt ff
-$(VIEWS)/inputs.md5: $(BUILD)/final/chondrite_ofe.odb $(BUILD)/eco/chondrite_ofe.spef flow/views.tcl constraints/func.sdc FORCE
+VIEW_ENV = STAGE_DIR=$(VIEWS) LIB_DIR=$(LIBS) CONSTRAINTS_DIR=constraints FINAL_DB=$(BUILD)/final/chondrite_ofe.odb SPEF=$(BUILD)/eco/chondrite_ofe.spef
+
+$(VIEWS)/inputs.md5: $(BUILD)/final/chondrite_ofe.odb $(BUILD)/eco/chondrite_ofe.spef flow/views.tcl constraints/func.sdc constraints/shift.sdc FORCE
 	$(content_stamp)
 
 $(VIEWS)/done: $(VIEWS)/inputs.md5 $(BUILD)/final/chondrite_ofe.gds
+	@rm -f $(@D)/*.lib $(@D)/*.lef $(@D)/*.sdc $(@D)/*.spef $(@D)/*.txt $(@D)/*.v $(@D)/*.gds
 	@for corner in $(VIEW_CORNERS); do \
 	  echo "== views $$corner"; \
-	  STAGE_DIR=$(@D) VIEW_CORNER=$$corner LIB_DIR=$(LIBS) CONSTRAINTS_DIR=constraints FINAL_DB=$(BUILD)/final/chondrite_ofe.odb \
-	    SPEF=$(BUILD)/eco/chondrite_ofe.spef $(OPENROAD) flow/views.tcl > $(@D)/log_$$corner.txt 2>&1 || { tail -20 $(@D)/log_$$corner.txt; exit 1; }; \
+	  $(VIEW_ENV) VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl > $(@D)/log_$$corner.txt 2>&1 || { tail -20 $(@D)/log_$$corner.txt; exit 1; }; \
 	done
-	cp $(BUILD)/final/chondrite_ofe.v $(BUILD)/final/chondrite_ofe.gds $(BUILD)/eco/chondrite_ofe.spef constraints/func.sdc constraints/shift.sdc $(@D)/
+	@for mode in func shift; do \
+	  echo "== views $$mode.sdc"; \
+	  $(VIEW_ENV) VIEW_CORNER=ss VIEW_MODE=$$mode $(OPENROAD) flow/views.tcl > $(@D)/log_$$mode.txt 2>&1 || { tail -20 $(@D)/log_$$mode.txt; exit 1; }; \
+	done
+	cp $(BUILD)/final/chondrite_ofe.v $(BUILD)/final/chondrite_ofe.gds $(@D)/
+	@# the kit has one set of extraction rules, so each corner gets the same parasitics under its own name
+	for corner in $(VIEW_CORNERS); do cp $(BUILD)/eco/chondrite_ofe.spef $(@D)/chondrite_ofe_$$corner.spef; done
 	@touch $@
 
 views: $(VIEWS)/done
+
+# each view loaded as the soc would load it
+.PHONY: check-views check-views-selftest
+VIEW_CHECKS := $(BUILD)/check_views
+VIEW_CHECK_ENV = STACK_DIR=$(STACK) LIB_DIR=$(LIBS) SITE_LEF=$(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	DRIVER_LIB=$(LIBS)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib SIGNOFF_FACTS=build/signoff/chondrite_ofe/timing/func/SS/sta.tsv
+
+check-views: $(VIEWS)/done
+	@rm -rf $(VIEW_CHECKS)
+	@failed=0; \
+	$(VIEW_CHECK_ENV) VIEWS_DIR=$(VIEWS) CHECK_DIR=$(VIEW_CHECKS) VIEW_CHECK=abstract $(OPENROAD) scripts/check_views.tcl || failed=1; \
+	for mode in func shift; do \
+	  $(VIEW_CHECK_ENV) VIEWS_DIR=$(VIEWS) CHECK_DIR=$(VIEW_CHECKS) VIEW_CHECK=sdc VIEW_MODE=$$mode $(OPENROAD) scripts/check_views.tcl || failed=1; \
+	done; \
+	$(PYTHON_EXE) scripts/check_views.py --gds $(VIEWS)/chondrite_ofe.gds --kit-lyt $(KIT)/KLayout/asap7.lyt --lyp $(STACK)/asap7.lyp --report $(VIEW_CHECKS)/gds.txt || failed=1; \
+	cat $(VIEW_CHECKS)/abstract.txt $(VIEW_CHECKS)/sdc_func.txt $(VIEW_CHECKS)/sdc_shift.txt $(VIEW_CHECKS)/gds.txt > $(VIEW_CHECKS)/report.txt || failed=1; \
+	exit $$failed
+
+# the check must reject an abstract without flow_ready, a shift.sdc that names scan_in[16] and models without their input margin, each by its own rule
+MARGIN_PORTS := cand_valid "cand_data[0]" "cand_data[450]" "cand_data[899]" flow_ready hresetn
+
+check-views-selftest: $(VIEWS)/done
+	@rm -rf $(BUILD)/selftest/views $(BUILD)/selftest/check_views $(BUILD)/selftest/views_nominal $(BUILD)/selftest/check_views_nominal
+	tclsh scripts/break_views.tcl $(VIEWS) $(BUILD)/selftest/views
+	@if $(VIEW_CHECK_ENV) VIEWS_DIR=$(BUILD)/selftest/views CHECK_DIR=$(BUILD)/selftest/check_views VIEW_CHECK=abstract \
+	  $(OPENROAD) scripts/check_views.tcl > $(BUILD)/selftest/check_views_abstract.log 2>&1; then \
+	  echo "check-views-selftest: the abstract without flow_ready passed"; exit 1; fi
+	@grep "check_views: FAIL pins: flow_ready " $(BUILD)/selftest/check_views_abstract.log || { tail -5 $(BUILD)/selftest/check_views_abstract.log; \
+	  echo "check-views-selftest: no failure for the missing flow_ready pin"; exit 1; }
+	@if $(VIEW_CHECK_ENV) VIEWS_DIR=$(BUILD)/selftest/views CHECK_DIR=$(BUILD)/selftest/check_views VIEW_CHECK=sdc VIEW_MODE=shift \
+	  $(OPENROAD) scripts/check_views.tcl > $(BUILD)/selftest/check_views_sdc.log 2>&1; then \
+	  echo "check-views-selftest: the shift constraints with scan_in[16] passed"; exit 1; fi
+	@grep "check_views: FAIL shift: .*scan_in\[16\]" $(BUILD)/selftest/check_views_sdc.log || { tail -5 $(BUILD)/selftest/check_views_sdc.log; \
+	  echo "check-views-selftest: no failure for the missing port"; exit 1; }
+	tclsh scripts/break_views.tcl $(VIEWS) $(BUILD)/selftest/views_nominal margin
+	@if $(VIEW_CHECK_ENV) VIEWS_DIR=$(BUILD)/selftest/views_nominal CHECK_DIR=$(BUILD)/selftest/check_views_nominal VIEW_CHECK=abstract \
+	  $(OPENROAD) scripts/check_views.tcl > $(BUILD)/selftest/check_views_margin.log 2>&1; then \
+	  echo "check-views-selftest: the model without its input margin passed"; exit 1; fi
+	@for port in $(MARGIN_PORTS); do \
+	  grep -F "check_views: FAIL timing: $$port differs from sign-off" $(BUILD)/selftest/check_views_margin.log || { tail -5 $(BUILD)/selftest/check_views_margin.log; \
+	  echo "check-views-selftest: no timing failure at $$port without the margin"; exit 1; }; \
+	done
+	@echo "check-views-selftest: every broken view is rejected, as expected"
 
 # floorplan and scan targets
 CHECK_DB ?= $(BUILD)/place/chondrite_ofe.odb
@@ -186,13 +254,38 @@ CHECK_STAGE ?= place
 check-floorplan:
 	CHECK_DB=$(CHECK_DB) CHECK_STAGE=$(CHECK_STAGE) $(OPENROAD) scripts/check_floorplan.tcl
 
-# the check must reject a copy with a mirrored macro and a moved pin
+# the check must reject each break of the copy by its own rule, and a crash rejects nothing
+FLOORPLAN_BREAKS := "u_path_ur keeps" "u_bank1_wide.u_macro is MY, not R0" "scan_out pins misplaced" "output queue flops lie more" "register file has"
+
 check-floorplan-selftest: $(BUILD)/global_place/chondrite_ofe.odb
 	@mkdir -p $(BUILD)/selftest
 	BROKEN_SOURCE=$(BUILD)/global_place/chondrite_ofe.odb BROKEN_DB=$(BUILD)/selftest/broken.odb $(OPENROAD) scripts/break_floorplan.tcl
 	@if CHECK_DB=$(BUILD)/selftest/broken.odb CHECK_STAGE=global_place $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/selftest/log.txt 2>&1; then \
-	  cat $(BUILD)/selftest/log.txt; echo "check-floorplan-selftest: the broken copy passed"; exit 1; \
-	else grep "check_floorplan:" $(BUILD)/selftest/log.txt; echo "check-floorplan-selftest: the broken copy is rejected, as expected"; fi
+	  cat $(BUILD)/selftest/log.txt; echo "check-floorplan-selftest: the broken copy passed"; exit 1; fi
+	@grep "check_floorplan: FAIL" $(BUILD)/selftest/log.txt
+	@for miss in $(FLOORPLAN_BREAKS); do \
+	  grep -q "check_floorplan: FAIL.*$$miss" $(BUILD)/selftest/log.txt || { tail -5 $(BUILD)/selftest/log.txt; echo "check-floorplan-selftest: no failure for \"$$miss\""; exit 1; }; \
+	done
+	@echo "check-floorplan-selftest: every break of the copy is rejected, as expected"
+
+# cells by kind after each stage, for the run record
+CELL_STAGES := floorplan global_place place cts/func cts global_route detail_route eco/chondrite_ofe_func eco final
+.PHONY: cell-report count-cells-selftest
+cell-report:
+	@rm -f $(BUILD)/cells_by_stage.txt
+	@for stage in $(CELL_STAGES); do \
+	  case $$stage in */*) db=$(BUILD)/$$stage.odb ;; *) db=$(BUILD)/$$stage/chondrite_ofe.odb ;; esac; \
+	  CHECK_DB=$$db CELLS_OUT=$(BUILD)/cells_$$(echo $$stage | tr / _).txt $(OPENROAD) scripts/count_cells.tcl > /dev/null || { echo "cell-report: $$db not counted"; exit 1; }; \
+	  echo "== $$stage" >> $(BUILD)/cells_by_stage.txt; cat $(BUILD)/cells_$$(echo $$stage | tr / _).txt >> $(BUILD)/cells_by_stage.txt; \
+	done
+	@cat $(BUILD)/cells_by_stage.txt
+
+# a text file in place of a database must be rejected
+count-cells-selftest:
+	@mkdir -p $(BUILD)/selftest && echo "not a database" > $(BUILD)/selftest/not_a_database.odb
+	@if CHECK_DB=$(BUILD)/selftest/not_a_database.odb $(OPENROAD) scripts/count_cells.tcl > $(BUILD)/selftest/count_cells.log 2>&1; then \
+	  echo "count-cells-selftest: a bad database was read"; exit 1; \
+	else echo "count-cells-selftest: a bad database is rejected, as expected"; fi
 
 # feed points for the static drop analysis, generated by the floorplan stage at the frozen outline
 POWER_SOURCES := signoff/chondrite_ofe.power.toml

@@ -473,10 +473,21 @@ for {set chain 0} {$chain < 16} {incr chain} {
     set reaches 0
     set gate [follow $net A AND2*]
     if {$gate ne ""} {
-        foreach bterm [[[$gate findITerm Y] getNet] getBTerms] {
-            if {[$bterm getName] eq "scan_out\[$chain\]"} {
-                set reaches 1
+        # placement puts a buffer between the gate and the port
+        set out_net [[$gate findITerm Y] getNet]
+        for {set depth 0} {$depth < 4 && $out_net ne "NULL" && !$reaches} {incr depth} {
+            foreach bterm [$out_net getBTerms] {
+                if {[$bterm getName] eq "scan_out\[$chain\]"} {
+                    set reaches 1
+                }
             }
+            set next_net NULL
+            foreach iterm [$out_net getITerms] {
+                if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                    set next_net [[[$iterm getInst] findITerm Y] getNet]
+                }
+            }
+            set out_net $next_net
         }
     }
     if {!$reaches} {

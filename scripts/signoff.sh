@@ -34,6 +34,9 @@ step signoff signoff run $config -j 8 ${SIGNOFF_ARGS:-}
 step reset_x make check-reset-x check-reset-x-selftest
 step scan_shift make check-scan-shift check-scan-shift-selftest SCAN_DB=build/flow/final/chondrite_ofe.odb
 step layout make check-layout check-layout-selftest
+step floorplan make check-floorplan CHECK_DB=build/flow/place/chondrite_ofe.odb CHECK_STAGE=place
+step views make check-views check-views-selftest
+step cells make cell-report count-cells-selftest
 
 echo "signoff: $(( $(date +%s) - start_all )) s"
 echo "$passed passed, $failed failed"
