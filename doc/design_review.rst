@@ -4,8 +4,11 @@ Design review
 The plan was reviewed twice before the RTL was written, each time by readers
 who had only the requirements and the plan. Every finding below was shown
 with a concrete failing case, and the plan and the specification were changed
-before the RTL. The last column names the bench run, check or flow run that
-covers the finding. Bench runs are named by their ``+test=`` argument.
+before the RTL. The floorplan of the three-path build was reviewed once more
+after run 08, from the requirements and the plan with run 08's figures, and
+the plan was changed before run 09. The last column names the bench run,
+check or flow run that covers the finding. Bench runs are named by their
+``+test=`` argument.
 
 First review
 ------------
@@ -85,7 +88,8 @@ First review
      - The UL path's 2,300 scan flops and about 3,500 other cells in a 20 um
        channel filled 68 to 77% of its rows after scan and repair.
      - medium
-     - The UL channel is 26 um and the U and UR channels 22 um.
+     - Superseded by P1 below: the UL channel was 26 um and the U and UR
+       channels 22 um.
      - floorplan check script: channel utilization after placement
    * - R9
      - 8,000 um2 of cells and 12,640 um2 of macros need 41,280 um2 at 50%,
@@ -155,3 +159,40 @@ Second review
        ``hresetn``.
      - ``+test=config_reset``: core reset at every cycle offset of a status
        transfer, ``FRAME_COUNT`` and ``STATUS`` checked afterwards
+
+Review of the three-path floorplan
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The plan grew the U path from 1,555 to 1,850 um2 (19%), while the
+       block grew 30.5% from synthesis to sign-off in run 08 (8,370 to
+       10,922 um2). At 2,030 um2 and the 43% that the placer held in the old
+       channel, a 30 um channel kept only 83% of the path inside its
+       sandwich, below the 90% that the placed design is checked for.
+     - medium
+     - The channels are 36 um, which makes each sandwich 69.44 um wide and
+       the centre 93.59 um. The region budgets share out run 08's measured
+       10,922 um2 of cells.
+     - floorplan check in CI: each path's share of cell area inside its
+       sandwich, measured on the placed database; run 09's region densities
+   * - P2
+     - The plan put the lower macros at y = 12 um and stacked the columns on
+       the 2.16 um grid, but 12 um is 5.56 grid steps and the 84 um macro is
+       38.89, so a check written from the rule would fail every macro.
+     - low
+     - Only the lower macro sits on the 2.16 um grid (y = 12.96 um). The
+       upper one abuts it at 96.96 um, which keeps its pins on the M4 tracks
+       because 84 um is 1,750 M4 pitches. The x positions are snapped to the
+       site grid.
+     - floorplan stage, which stops on a macro pin off the M4 tracks;
+       floorplan check, which holds every macro in its column (run 08's
+       256x64 at y 97.20 fails it)

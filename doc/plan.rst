@@ -188,45 +188,202 @@ about 200 um2 of taps) that is a core of 232.470 x 154.980 um (4,305 sites by
 574 rows) inside a die of 236.790 x 159.300 um, 37,720.6 um2, with a margin of
 eight rows on every side. The floorplan script keeps these figures fixed and
 stops if a later netlist would need a core more than 2% larger or smaller.
-Data flows from the south edge to the north edge.
 
-============  =============================================================
-region        contents
-============  =============================================================
-south edge    the 900 candidate pins, ``cand_valid``, ``cand_ready``,
-              ``clk`` and ``rst_n``; candidate k's pins below its cost unit
-south band    input registers within about 30 um of their pins, then the
-              33 cost units in a row
-middle band   three macro sandwiches: UL at the west edge, U at the centre,
-              UR at the east edge. A sandwich is bank 0's column (MY, pins
-              east), a channel with that path's datapath, and bank 1's column
-              (R0, pins west). A column stacks the 256x64 above the
-              256x128. The left path sits between the UL and U sandwiches
-north band    selection, fallback, conversion and output queue at the centre
-              and east; register file and crossing at the west
-north edge    ``flow_*`` east of centre; AHB-Lite, ``irq``, ``hclk`` and
-              ``hresetn`` west of centre
-short edges   ``test_mode``, ``scan_en`` and ``scan_in`` on the west,
-              ``scan_out`` on the east
-============  =============================================================
+The block is built at ``NUM_PATHS`` = 3, so two macro sandwiches hold the
+eight macros, U at the west edge and UR at the east edge. Data flows from the
+candidate pins on the south edge through the cost units, then north through
+the three paths side by side, to the selection and the output queue under the
+flow pins on the north edge. Coordinates in this section are in um from the
+lower-left corner of the core.
 
-A macro column is 126 um tall (84 um and 42 um) and needs 130 um with a 2 um
-row halo at each end, which sets the middle band. The macros' signal pins are
-on M4 at 0.288 um steps from 0.060 um above their origin, so each macro sits
-on a multiple of 2.16 um in y, the smallest step that is both a row (0.27 um)
-and an M4 track pitch (0.048 um) and puts every pin on a track. The south band is 10 um.
-It holds the input register (about 320 um2 of scan flops with the
-configuration table) and the cost units (about 510 um2), which fit its
-2,300 um2 at the planned density, and the north band takes the remaining
-15 um of the 155 um core for selection, conversion, output queue and register
-file. At ``NUM_PATHS`` = 3 the UL sandwich is not built and its place at the
-west edge is left to the left path and to the U path's cells that do not fit
-their channel. The UL channel is 26 um and
-the U and UR channels 22 um, so that each starts near 45% of its rows; the
-UL channel is wider because its hold flops make it the largest path. Pins on
-the long edges use M5 and M3, on the short edges M4 and M6. Every port that
-switches in some mode has a buffer of its own next to its pin, clocks aside,
-so the SoC sees one known input load and one known driver.
+==================  =====================  ===================================================
+region              extent (um)            contents
+==================  =====================  ===================================================
+south band          y 0 to 10.96           input registers near their pins, then the 33 cost
+                                           units in a row
+U sandwich          x 0 to 69.44,          bank 0 column, a 36 um channel with the U path,
+                    y 10.96 to 140.96      bank 1 column
+UR sandwich         x 163.03 to 232.47,    the same for the UR path
+                    y 10.96 to 140.96
+centre              x 69.44 to 163.03,     the left path low in the band, then selection,
+                    y 10.96 to 154.98      fallback and conversion where the three paths'
+                                           results meet, and the output queue at the north
+                                           edge under the flow pins
+north band over U   x 0 to 69.44,          register file and crossing, under the AHB-Lite pins
+                    y 140.96 to 154.98
+north band over UR  x 163.03 to 232.47,    no unit of its own
+                    y 140.96 to 154.98
+==================  =====================  ===================================================
+
+Every port that switches in some mode has a buffer of its own next to its
+pin, clocks aside, so the SoC sees one known input load and one known driver.
+
+Macro columns
+~~~~~~~~~~~~~
+
+A bank column stacks a ``fakeram_256x64`` (42 um tall) on a
+``fakeram_256x128`` (84 um tall). Both are 16.72 um wide, and every macro has
+a 2 um halo. Bank 0's column is mirrored so that its pins face east into the
+channel, and bank 1's column faces west.
+
+=====  ====  =========  ===========
+path   bank  x (um)     orientation
+=====  ====  =========  ===========
+U      0     0.000      MY
+U      1     52.704     R0
+UR     0     163.026    MY
+UR     1     215.730    R0
+=====  ====  =========  ===========
+
+The x positions follow from the column and channel widths and are snapped
+down to the 0.054 um site grid, which puts U bank 1 at 52.704 um rather than
+52.72 um. Every 256x128 sits at y 12.96 um and every 256x64 at y 96.96 um.
+
+The macros' signal pins lie on M4 at 0.060 um plus multiples of 0.288 um from
+the macro origin, and the M4 tracks at 0.012 um plus multiples of 0.048 um.
+A macro whose origin is a multiple of 0.048 um therefore has every pin on a
+track. The lower macro sits on the 2.16 um grid, the least common multiple of
+the 0.27 um row and the M4 pitch, at the first step that leaves a 10 um south
+band below its halo (12.96 um). The upper macro abuts it at 96.96 um. That is
+off the 2.16 um grid but on the tracks, because 84 um is 1,750 M4 pitches.
+With the halos the column band runs from y 10.96 to 140.96 um and leaves a
+north band of 14.02 um. The floorplan stage stops on a macro pin off the M4
+tracks, a lower macro off the row grid, a macro off the site grid or outside
+the core, and two macros that overlap.
+
+The channel is 36 um wide. The U path has 1,555 um2 of cells after synthesis
+and grows by the block's own 30.5% from synthesis to sign-off (run 08: 8,370
+to 10,922 um2), to about 2,030 um2. The placer held the old 22 um channel at
+about 45% (run 03), and a 36 x 130 um channel takes the grown path at 43%,
+with room for the repeaters on the cost buses, the path's clock buffers and
+the taps. A sandwich is then 2 x 16.72 + 36 = 69.44 um wide, and the centre
+93.59 um.
+
+Region budgets
+~~~~~~~~~~~~~~
+
+The budgets share out run 08's 10,922 um2 of cells after repair by unit, and
+the planned density is the budget over the region's area. Run 09's densities
+are those of global placement, before repair, hold and clock buffers, with a
+utilization of 49.8%.
+
+==================  =========  ==================  =======  ==============
+region              area um2   budget after        planned  run 09, global
+                               repair um2          density  placement
+==================  =========  ==================  =======  ==============
+south band          2,548      1,205               47%      34.2%
+U channel           4,680      2,030               43%      21.9%
+UR channel          4,680      2,030               43%      22.3%
+centre              13,479     5,310               39%      35.1%
+north band over U   974        350                 36%      22.1%
+north band over UR  974        none                         8.4%
+==================  =========  ==================  =======  ==============
+
+Pins
+~~~~
+
+The south edge is divided into 33 slots of 7.045 um, one under each cost
+unit. Candidate k uses slot k below 12 and slot k + 9 from 12 on, and slots 12
+to 20 take the pixel's own fields and the control pins.
+
+===================  ====================================  =====  ======  ============================
+group                ports                                 edge   layers  span (um)
+===================  ====================================  =====  ======  ============================
+candidate k          ``cand_data[24k+47:24k+24]``          south  M3, M5  slot of candidate k
+pixel and control    ``cand_data[23:0]``,                  south  M3, M5  slots 12 to 20
+                     ``cand_data[899:600]``,
+                     ``cand_valid``, ``cand_ready``,
+                     ``clk``, ``rst_n``
+AHB-Lite             ``hclk``, ``hresetn``, ``hsel``,      north  M3, M5  x 0 to 69.44
+                     ``haddr``, ``htrans``, ``hwrite``,
+                     ``hsize``, ``hwdata``, ``hready``,
+                     ``hrdata``, ``hreadyout``,
+                     ``hresp``, ``irq``
+flow output          ``flow_valid``, ``flow_data``,        north  M3, M5  x 116.2 to 163.0
+                     ``flow_ready``
+scan inputs          ``scan_in[14:0]``                     west   M6      y 0 to 40
+test control         ``test_mode``, ``scan_en``,           west   M6      y 114.98 to 154.98
+                     ``scan_in[15]``
+scan outputs         ``scan_out[15:0]``                    east   M6      whole edge
+===================  ====================================  =====  ======  ============================
+
+The floorplan script places the flow pins itself, evenly and in bit order
+over the east half of the centre, alternating between M3 and M5. The pin
+placer runs before any cell has a place and packed them at the west end of
+their span, and 46 output-queue flops then stood more than 40 um from the
+pins (run 09).
+
+The short edges carry only test ports, all on M6, because the bank columns
+lie along both short edges and their obstructions reach M4. The core chains
+start in the south band, so ``scan_in[14:0]`` sit low on the west edge.
+``test_mode``, ``scan_en`` and ``scan_in[15]`` sit high on it, near the
+register file.
+
+Placement fences
+~~~~~~~~~~~~~~~~
+
+During global placement only, the cells of each upper path are fenced into
+its sandwich's column band by an exclusive region. Without the fences the
+cost inputs and the results pulled about a tenth of each path's cell area
+into the centre behind the bank 1 column (run 09: 89.5% of U and 87.3% of UR
+inside). With them both paths are 100% inside. The fences are removed before
+legalization, so that repair, hold and clock buffers can stand anywhere.
+Timing-driven global placement keeps no buffers of its own, because they would
+belong to no fence.
+
+Note that a fence covers the whole column band, macros included, and global
+placement does not keep cells off the macros. In run 09 about 43% of each
+path's cell area (772 um2 of U and 751 um2 of UR) lay over the macros at
+global placement and is moved by legalization, which is why the channel
+densities above are low.
+
+Placed-design rules
+~~~~~~~~~~~~~~~~~~~
+
+The floorplan check holds the placed database to the rules below. CI runs it
+on the global placement, where the keep-out rule covers rows only, because
+cells are not yet legal.
+
+=====================  ===========================================================  ==============
+rule                   limit                                                        run 09
+=====================  ===========================================================  ==============
+outline                core aspect 3:2 within 0.02, utilization 50% within 3        49.8%
+                       points at global placement
+macros                 in their columns (within one site in x, exact in y), with
+                       the orientations above
+keep-outs              no row, and after legalization no cell but a tap, within a
+                       macro's 2 um halo
+upper paths            at least 90% of each path's cell area inside its             U 100%,
+                       sandwich's column band                                       UR 100%
+output queue           every flop within 40 um of the flow pins' span               32.5 um
+register file          every flop and at least 90% of the cell area inside the      100%
+                       north-west quarter
+pins                   edge, layers and span of the pin table
+scan chains            every flop but the two of the core reset synchronizer in
+                       one of the 16 chains, each chain on one clock and ending
+                       at its ``scan_out`` through its gate, core chains within
+                       one flop of each other in length
+layers                 no M8, M9, V7, V8 or V9 in the technology, supply shapes
+                       on M1 to M7 and signal wires on M2 to M7
+=====================  ===========================================================  ==============
+
+Run 09 passes every rule at global placement.
+
+Scan order
+~~~~~~~~~~
+
+Chains are stitched by location after global placement. The core flops are
+sorted by x and cut into 15 strips of equal count, one for each core chain,
+and chain 15 takes the fabric flops from south to north. Within a strip the
+flops of one clock gate follow one another. The groups are ordered by their
+mean y from south to north, and each group runs as a serpentine in 5 um
+bands. A hop between two gated clocks meets the skew between them, which a
+shift path without logic can only absorb with hold cells. Run 08 ordered each
+strip as one serpentine, and after the tree 6,380 of its 11,562 scan hops
+changed clock leaf and 3,715 crossed a clock-gate boundary. Hold repair at the
+tree stage put 4,161 hold cells on scan hops, of the 9,408 that the block
+held at sign-off. Run 09 has 3 to 28 clock-gate changes in each core chain
+and 143 in the fabric chain.
 
 Power grid
 ----------
@@ -252,7 +409,9 @@ that uses them, changing nothing else, so the kit's decks still apply. The
 routing LEF and the extraction rules also lose the Pad layer: with V9 gone
 nothing can reach it, and a routing layer right above M7 with no cut layer
 between them stops OpenROAD's detailed router with a segmentation fault in
-track assignment. The GDS layer map keeps Pad, so the decks are unchanged. Every
-stage and sign-off reads the copy. Signals and clocks route on M2 to M7.
-Cells are LVT, with SLVT only where LVT cannot close a path, on at most 32% of
-the cells.
+track assignment. The kit's KLayout layer map never mapped Pad. Its only
+mention in the KLayout technology was the connection M9, V9, Pad, which goes
+with M9 and V9, and the kit's DRC deck reads Pad (GDS 96/0) straight from the
+GDS, so the decks are unchanged. Every stage and sign-off reads the copy.
+Signals and clocks route on M2 to M7. Cells are LVT, with SLVT only where LVT
+cannot close a path, on at most 32% of the cells.
