@@ -147,14 +147,25 @@ it into every arc.
 
 A model contains the setup and hold arcs of every input, the clock-to-output
 arcs as tables of load, the pin capacitances and limits, and the delay of each
-clock tree. OpenROAD writes the arcs at the corner's nominal delays. The
-derates, the clock uncertainty, the port budgets and the output load are left
-out. The SoC applies its own derates and uncertainty to the block when it
-times the top. The models describe the functional mode only. The test ports
-have a capacitance and no arc, and shift is timed inside the block against
-the budgets above. ``rst_n`` has a setup arc in the models, which the SoC
-need not meet, because ``rst_n`` is asynchronous and passes the block's own
-synchronizer.
+clock tree. OpenROAD writes the arcs at the corner's nominal delays, with the
+derates set aside, and a derate that the SoC puts on the block instance never
+reaches a setup or hold arc. Each input's setup and hold values therefore
+carry the block's own 5% OCV at that corner: the slack that the derates cost
+the port's worst path inside the block is added to its constraint values, and
+``ocv_margin_CORNER.txt`` lists it per port. The clock-to-output arcs stay
+nominal, and the SoC derates them as cell arcs together with its own logic.
+The clock uncertainty, the port budgets, the output load and the input
+driving cell are left out of the model. The models describe the functional
+mode only. The test ports have a capacitance and no arc, and shift is timed
+inside the block against the budgets above. ``rst_n`` has a setup arc in the
+models, which the SoC need not meet, because ``rst_n`` is asynchronous and
+passes the block's own synchronizer.
+
+The budgets count from the late clock arrival at a reference register, which
+the model cannot hold. ``clock_arrival_CORNER.txt`` gives that register and
+its late and early arrival from an ideal edge at the clock pin. The model must
+be timed with a propagated clock at the top, or the timer subtracts the
+model's clock tree delay from its setup arcs.
 
 Clock tree delay in the models of run 08, from the clock pin to the
 registers (the models' minimum and maximum clock tree paths):
@@ -269,8 +280,13 @@ file                           contents
 ``chondrite_ofe_tt.lib``       timing model at TT (0.70 V, 25 C)
 ``chondrite_ofe_ff.lib``       timing model at FF (0.77 V, 0 C)
 ``chondrite_ofe.v``            netlist without fill, taps or supply pins
-``chondrite_ofe.spef``         extracted parasitics, one set for every corner
-                               because the kit has one rule set
+``chondrite_ofe_ss.spef``,     extracted parasitics under each corner's name, the
+``_tt``, ``_ff``               same set for every corner because the kit has one
+                               rule set
+``ocv_margin_ss.txt``,         each input's setup and hold margin in ps, carried
+``_tt``, ``_ff``               by that corner's model
+``clock_arrival_ss.txt``,      reference register of each clock and its late and
+``_tt``, ``_ff``               early arrival in ps
 ``func.sdc``                   constraints of the functional mode
 ``shift.sdc``                  constraints of scan shift
 =============================  ===================================================

@@ -271,12 +271,12 @@ utilization of 49.8%.
 region              area um2   budget after        planned  run 09, global
                                repair um2          density  placement
 ==================  =========  ==================  =======  ==============
-south band          2,548      1,205               47%      34.2%
-U channel           4,680      2,030               43%      21.9%
-UR channel          4,680      2,030               43%      22.3%
-centre              13,479     5,310               39%      35.1%
-north band over U   974        350                 36%      22.1%
-north band over UR  974        none                         8.4%
+south band          2,548      1,205               47%      34.1%
+U channel           4,680      2,030               43%      38.7%
+UR channel          4,680      2,030               43%      38.7%
+centre              13,479     5,310               39%      35.2%
+north band over U   974        350                 36%      21.8%
+north band over UR  974        none                         8.0%
 ==================  =========  ==================  =======  ==============
 
 Pins
@@ -323,19 +323,21 @@ Placement fences
 ~~~~~~~~~~~~~~~~
 
 During global placement only, the cells of each upper path are fenced into
-its sandwich's column band by an exclusive region. Without the fences the
-cost inputs and the results pulled about a tenth of each path's cell area
-into the centre behind the bank 1 column (run 09: 89.5% of U and 87.3% of UR
-inside). With them both paths are 100% inside. The fences are removed before
-legalization, so that repair, hold and clock buffers can stand anywhere.
-Timing-driven global placement keeps no buffers of its own, because they would
-belong to no fence.
-
-Note that a fence covers the whole column band, macros included, and global
-placement does not keep cells off the macros. In run 09 about 43% of each
-path's cell area (772 um2 of U and 751 um2 of UR) lay over the macros at
-global placement and is moved by legalization, which is why the channel
-densities above are low.
+the channel between its two bank columns by an exclusive region (core x 16.72
+to 52.70 um for U and 179.75 to 215.73 um for UR, over the column band).
+Without fences the cost inputs and the results pulled about a tenth of each
+path's cell area into the centre behind the bank 1 column (run 09: 89.5% of U
+and 87.3% of UR inside). A fence over the whole sandwich was tried first and
+failed, because global placement kept about 43% of each path's cell area on
+top of the macros and legalization then moved part of it into the centre
+(82.2% of U and 85.0% of UR inside after legalization). With the channel
+fences both paths are 100% inside at global placement, and 100.0% and 99.9%
+after placement repair, where the channels stand at 39.9% and 40.2% density
+(run 09). The fences are removed before legalization, so that repair, hold
+and clock buffers can stand anywhere. Timing-driven global placement keeps no
+buffers of its own, because they would belong to no fence and were placed
+outside it (worst setup at global placement -186.5 ps with kept buffers, run
+09); placement repair buffers those nets instead.
 
 Placed-design rules
 ~~~~~~~~~~~~~~~~~~~
@@ -355,7 +357,7 @@ keep-outs              no row, and after legalization no cell but a tap, within 
                        macro's 2 um halo
 upper paths            at least 90% of each path's cell area inside its             U 100%,
                        sandwich's column band                                       UR 100%
-output queue           every flop within 40 um of the flow pins' span               32.5 um
+output queue           every flop within 40 um of the flow pins' span               31.0 um
 register file          every flop and at least 90% of the cell area inside the      100%
                        north-west quarter
 pins                   edge, layers and span of the pin table
