@@ -113,10 +113,12 @@ proc snap_down {value pitch} {
 # macro rows
 # the macros' signal pins lie on m4 at 0.060 um plus multiples of 0.288 um from their origin, so a macro whose origin is
 # a multiple of 0.048 um has them on the m4 tracks. the lower macro sits on 2.16 um, the least multiple of that and the
-# 0.27 um row, and the upper one abuts it, since 84 um is also a whole number of m4 pitches.
+# 0.27 um row. the upper one stands five m4 pitches above it: abutted, its lowest m4 pin broke the spacing rule against
+# the lower macro's obstruction, a marker in every column that the router could not clear.
 set macro_pitch_y 2.16
+set macro_gap 0.24
 set wide_y [snap_up [expr {$core_bottom + $south_band + $halo}] $macro_pitch_y]
-set narrow_y [expr {$wide_y + $wide_height}]
+set narrow_y [expr {$wide_y + $wide_height + $macro_gap}]
 puts [format "floorplan: macro columns from y %.2f to %.2f um in core coordinates" [expr {$wide_y - $core_bottom}] [expr {$narrow_y + 42.0 - $core_bottom}]]
 
 proc place_column {path bank x orientation} {

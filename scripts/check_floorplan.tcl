@@ -107,7 +107,8 @@ set macro_grid [microns [expr {$row_height * $m4_pitch / [gcd $row_height $m4_pi
 set sandwich_width [expr {2 * $column_width + $channel}]
 set sandwich_left [dict create u_path_u 0.0 u_path_ur [expr {$core_width - $sandwich_width}]]
 set wide_y [expr {ceil(($south_band + $halo) / $macro_grid - 1e-9) * $macro_grid}]
-set narrow_y [expr {$wide_y + $wide_height}]
+# the upper macro stands five m4 pitches above the lower one, clear of its obstruction
+set narrow_y [expr {$wide_y + $wide_height + 5 * [microns $m4_pitch]}]
 set band_bottom [expr {$wide_y - $halo}]
 set band_top [expr {$narrow_y + $narrow_height + $halo}]
 report [format "column %.2f um, channel %.2f um, sandwich %.2f um, halo %.1f um" $column_width $channel $sandwich_width $halo]
