@@ -190,9 +190,11 @@ Review of the three-path floorplan
        38.89, so a check written from the rule would fail every macro.
      - low
      - Only the lower macro sits on the 2.16 um grid (y = 12.96 um). The
-       upper one abuts it at 96.96 um, which keeps its pins on the M4 tracks
-       because 84 um is 1,750 M4 pitches. The x positions are snapped to the
-       site grid.
+       upper one stands on the M4 tracks above it, because 84 um is 1,750 M4
+       pitches. The plan had it abut the lower macro at 96.96 um, which left
+       one spacing marker per column at its lowest M4 pin (run 10), so it
+       stands five pitches higher, at 97.20 um. The x positions are snapped
+       to the site grid.
      - floorplan stage, which stops on a macro pin off the M4 tracks;
-       floorplan check, which holds every macro in its column (run 08's
-       256x64 at y 97.20 fails it)
+       floorplan check, which holds every macro in its column and at its
+       height; run 11's routed database

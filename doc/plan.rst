@@ -202,17 +202,17 @@ region              extent (um)            contents
 south band          y 0 to 10.96           input registers near their pins, then the 33 cost
                                            units in a row
 U sandwich          x 0 to 69.44,          bank 0 column, a 36 um channel with the U path,
-                    y 10.96 to 140.96      bank 1 column
+                    y 10.96 to 141.20      bank 1 column
 UR sandwich         x 163.03 to 232.47,    the same for the UR path
-                    y 10.96 to 140.96
+                    y 10.96 to 141.20
 centre              x 69.44 to 163.03,     the left path low in the band, then selection,
                     y 10.96 to 154.98      fallback and conversion where the three paths'
                                            results meet, and the output queue at the north
                                            edge under the flow pins
 north band over U   x 0 to 69.44,          register file and crossing, under the AHB-Lite pins
-                    y 140.96 to 154.98
+                    y 141.20 to 154.98
 north band over UR  x 163.03 to 232.47,    no unit of its own
-                    y 140.96 to 154.98
+                    y 141.20 to 154.98
 ==================  =====================  ===================================================
 
 Every port that switches in some mode has a buffer of its own next to its
@@ -237,17 +237,20 @@ UR     1     215.730    R0
 
 The x positions follow from the column and channel widths and are snapped
 down to the 0.054 um site grid, which puts U bank 1 at 52.704 um rather than
-52.72 um. Every 256x128 sits at y 12.96 um and every 256x64 at y 96.96 um.
+52.72 um. Every 256x128 sits at y 12.96 um and every 256x64 at y 97.20 um.
 
 The macros' signal pins lie on M4 at 0.060 um plus multiples of 0.288 um from
 the macro origin, and the M4 tracks at 0.012 um plus multiples of 0.048 um.
 A macro whose origin is a multiple of 0.048 um therefore has every pin on a
 track. The lower macro sits on the 2.16 um grid, the least common multiple of
 the 0.27 um row and the M4 pitch, at the first step that leaves a 10 um south
-band below its halo (12.96 um). The upper macro abuts it at 96.96 um. That is
-off the 2.16 um grid but on the tracks, because 84 um is 1,750 M4 pitches.
-With the halos the column band runs from y 10.96 to 140.96 um and leaves a
-north band of 14.02 um. The floorplan stage stops on a macro pin off the M4
+band below its halo (12.96 um). The upper macro stands 0.24 um (five M4
+pitches) above it, at 97.20 um, off the 2.16 um grid but on the tracks,
+because 84 um is 1,750 M4 pitches. Abutted at 96.96 um, each upper macro's
+lowest M4 pin broke the spacing rule against the lower macro's obstruction,
+one marker per column that the router could not clear (run 10). With the
+halos the column band runs from y 10.96 to 141.20 um and leaves a north band
+of 13.78 um. The floorplan stage stops on a macro pin off the M4
 tracks, a lower macro off the row grid, a macro off the site grid or outside
 the core, and two macros that overlap.
 

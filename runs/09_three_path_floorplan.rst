@@ -26,7 +26,8 @@ Floorplan
 
 The U and UR sandwiches stand at the short edges, each two bank columns with
 a 36 um channel between them, and the 256x64 of each column abuts its
-256x128 (y 12.96 and 96.96 um in core coordinates)::
+256x128 (y 12.96 and 96.96 um in core coordinates; run 11 moves the 256x64
+to 97.20 um after run 10's router markers at the abutment)::
 
     floorplan: u_path_u.u_bank1_wide.u_macro at x 52.704 y 12.960 um (core), R0
     floorplan: u_path_ur.u_bank0_narrow.u_macro at x 163.026 y 96.960 um (core), MY
