@@ -38,6 +38,16 @@ unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 # a few ps of margin against the difference between this extraction and sign-off's own, which left +6.8 ps setup and +0.2 ps hold
 repair_timing -setup -setup_margin 5 -max_passes 5 -skip_buffer_removal
 repair_timing -hold -hold_margin 5 -allow_setup_violations
+
+# a resized cell can grow into its neighbours, so it is unlocked and legalized with the new ones
+set resized 0
+foreach inst $locked {
+    if {[[$inst getMaster] getName] ne [lindex [dict get $before [$inst getName]] 0]} {
+        $inst setPlacementStatus PLACED
+        incr resized
+    }
+}
+puts "eco: $mode, $resized resized cells legalized again"
 detailed_placement
 check_placement -verbose
 foreach inst $locked {
