@@ -33,6 +33,54 @@ foreach inst [$block getInsts] {
 
 # repair on the routed database
 global_route -start_incremental
+
+# net names that an instance also carries
+# the port balancing buffers and their nets took the same name and suffix, which a verilog netlist cannot hold
+set renamed 0
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        $net rename "[$net getName]_net"
+        incr renamed
+    }
+}
+puts "eco: $mode, $renamed nets renamed apart from instances"
+
+# a clock driver of its own for each sram
+# an sram hung on a register leaf loaded it with the macro's clock pin, and the leaf's registers saw up to 69 ps of
+# slew at tt against 60 (run 10). the leaf's driver is cloned on the same input nets next to the macro, so the sram keeps
+# its depth in the tree and the leaf its registers.
+set regrouted {}
+if {$mode eq "func"} {
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set pin [$inst findITerm clk]
+        set leaf [$pin getNet]
+        if {$leaf eq "NULL" || [llength [$leaf getITerms]] <= 2} continue
+        set driver ""
+        foreach iterm [$leaf getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        set source [$driver getInst]
+        set clone [odb::dbInst_create $block [$source getMaster] "[$source getName]_macro"]
+        foreach iterm [$source getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+            }
+        }
+        set macro_net [odb::dbNet_create $block "[$leaf getName]_macro"]
+        $macro_net setSigType CLOCK
+        [$clone findITerm [[$driver getMTerm] getName]] connect $macro_net
+        $pin disconnect
+        $pin connect $macro_net
+        lassign [$pin getAvgXY] found x y
+        $clone setLocation [expr {$x - [[$clone getMaster] getWidth]}] [expr {$y - [[$clone getMaster] getHeight] / 2}]
+        $clone setPlacementStatus PLACED
+        dict set regrouted [$leaf getName] $leaf
+        puts "eco: [$inst getName]/clk driven by [$clone getName], off [$leaf getName]"
+    }
+}
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 # no buffer removal on a routed database; that move also crashed the resizer here (signal 11 in stitchTrees)
 # a few ps of margin against the difference between this extraction and sign-off's own, which left +6.8 ps setup and +0.2 ps hold
@@ -67,6 +115,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
+set touched [dict merge $touched $regrouted]
 dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
