@@ -27,7 +27,7 @@ define run_stage
 	if [ $$status -ne 0 ]; then tail -20 $(@D)/log.txt; exit $$status; fi
 endef
 
-.PHONY: stack synth floorplan global_place place cts global_route detail_route eco final gds views ci-flow check-floorplan check-floorplan-selftest check-stack check-stack-selftest FORCE
+.PHONY: stack synth floorplan global_place place cts global_route detail_route eco recheck final gds views ci-flow check-floorplan check-floorplan-selftest check-stack check-stack-selftest FORCE
 
 # reduced metal stack
 KIT_VIEWS := $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/KLayout/asap7.lyt $(KIT)/KLayout/asap7.lyp $(KIT)/setRC.tcl $(KIT)/rcx_patterns.rules
@@ -159,12 +159,25 @@ $(BUILD)/eco/chondrite_ofe.odb: $(BUILD)/eco/inputs.md5
 
 eco: $(BUILD)/eco/chondrite_ofe.odb
 
+# a last functional pass on the repaired database, whose own extraction shows what the first pass's new cells cost
+# once routed (run 11: -16.2 ps at SS after a pass that estimated +5.0)
+$(BUILD)/recheck/inputs.md5: $(BUILD)/eco/chondrite_ofe.odb flow/eco.tcl flow/setup.tcl constraints/func.sdc FORCE
+	$(content_stamp)
+
+$(BUILD)/recheck/chondrite_ofe.odb: $(BUILD)/recheck/inputs.md5
+	$(call run_stage,{ export $(STAGE_ENV) STAGE_DIR=$(@D); \
+	  ECO_MODE=func ECO_PASS=recheck ECO_DB=$(BUILD)/eco/chondrite_ofe.odb ECO_SPEF=$(BUILD)/eco/chondrite_ofe.spef $(OPENROAD) flow/eco.tcl && \
+	  cp $(@D)/chondrite_ofe_recheck.odb $(@D)/chondrite_ofe.odb && cp $(@D)/chondrite_ofe_recheck.spef $(@D)/chondrite_ofe.spef; })
+	@cat $(@D)/drc_count_recheck.txt $(@D)/timing_recheck_after.txt
+
+recheck: $(BUILD)/recheck/chondrite_ofe.odb
+
 # fill, final database, def and netlist
-$(BUILD)/final/inputs.md5: $(BUILD)/eco/chondrite_ofe.odb flow/final.tcl flow/setup.tcl FORCE
+$(BUILD)/final/inputs.md5: $(BUILD)/recheck/chondrite_ofe.odb flow/final.tcl flow/setup.tcl FORCE
 	$(content_stamp)
 
 $(BUILD)/final/chondrite_ofe.odb: $(BUILD)/final/inputs.md5
-	$(call run_stage,$(STAGE_ENV) STAGE_DIR=$(@D) DETAIL_ROUTE_DB=$(BUILD)/eco/chondrite_ofe.odb $(OPENROAD) flow/final.tcl)
+	$(call run_stage,$(STAGE_ENV) STAGE_DIR=$(@D) DETAIL_ROUTE_DB=$(BUILD)/recheck/chondrite_ofe.odb $(OPENROAD) flow/final.tcl)
 
 # gds, with the kit's cell layouts merged; the srams have none and stay black boxes
 CELL_LEFS := $(foreach flavour,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) $(KIT)/lef/fakeram_256x128.lef $(KIT)/lef/fakeram_256x64.lef
@@ -182,9 +195,9 @@ gds: $(BUILD)/final/chondrite_ofe.gds
 # hand-off views: abstract with m7 on top, a timing model and parasitics for each corner, netlist, resolved constraints and gds
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := ss tt ff
-VIEW_ENV = STAGE_DIR=$(VIEWS) LIB_DIR=$(LIBS) CONSTRAINTS_DIR=constraints FINAL_DB=$(BUILD)/final/chondrite_ofe.odb SPEF=$(BUILD)/eco/chondrite_ofe.spef
+VIEW_ENV = STAGE_DIR=$(VIEWS) LIB_DIR=$(LIBS) CONSTRAINTS_DIR=constraints FINAL_DB=$(BUILD)/final/chondrite_ofe.odb SPEF=$(BUILD)/recheck/chondrite_ofe.spef
 
-$(VIEWS)/inputs.md5: $(BUILD)/final/chondrite_ofe.odb $(BUILD)/eco/chondrite_ofe.spef flow/views.tcl constraints/func.sdc constraints/shift.sdc FORCE
+$(VIEWS)/inputs.md5: $(BUILD)/final/chondrite_ofe.odb $(BUILD)/recheck/chondrite_ofe.spef flow/views.tcl constraints/func.sdc constraints/shift.sdc FORCE
 	$(content_stamp)
 
 $(VIEWS)/done: $(VIEWS)/inputs.md5 $(BUILD)/final/chondrite_ofe.gds
@@ -199,7 +212,7 @@ $(VIEWS)/done: $(VIEWS)/inputs.md5 $(BUILD)/final/chondrite_ofe.gds
 	done
 	cp $(BUILD)/final/chondrite_ofe.v $(BUILD)/final/chondrite_ofe.gds $(@D)/
 	@# the kit has one set of extraction rules, so each corner gets the same parasitics under its own name
-	for corner in $(VIEW_CORNERS); do cp $(BUILD)/eco/chondrite_ofe.spef $(@D)/chondrite_ofe_$$corner.spef; done
+	for corner in $(VIEW_CORNERS); do cp $(BUILD)/recheck/chondrite_ofe.spef $(@D)/chondrite_ofe_$$corner.spef; done
 	@touch $@
 
 views: $(VIEWS)/done
@@ -269,7 +282,7 @@ check-floorplan-selftest: $(BUILD)/global_place/chondrite_ofe.odb
 	@echo "check-floorplan-selftest: every break of the copy is rejected, as expected"
 
 # cells by kind after each stage, for the run record
-CELL_STAGES := floorplan global_place place cts/func cts global_route detail_route eco/chondrite_ofe_func eco final
+CELL_STAGES := floorplan global_place place cts/func cts global_route detail_route eco/chondrite_ofe_func eco recheck final
 .PHONY: cell-report count-cells-selftest
 cell-report:
 	@rm -f $(BUILD)/cells_by_stage.txt
@@ -310,7 +323,7 @@ check-power-sources-selftest: $(BUILD)/floorplan/chondrite_ofe.odb
 FINAL_DB ?= $(BUILD)/final/chondrite_ofe.odb
 FINAL_GDS ?= $(BUILD)/final/chondrite_ofe.gds
 CLOCK_DB ?= $(BUILD)/final/chondrite_ofe.odb
-CLOCK_SPEF ?= $(BUILD)/eco/chondrite_ofe.spef
+CLOCK_SPEF ?= $(BUILD)/recheck/chondrite_ofe.spef
 SELFTEST := $(BUILD)/selftest
 CHECK_ENV = $(STAGE_ENV) CLOCK_SKEW_LIMIT_PS=100 CLOCK_INSERTION_LIMIT_PS=400 UTILIZATION_TARGET=50 UTILIZATION_TOLERANCE=1
 

@@ -1,6 +1,8 @@
 source $::env(FLOW_SCRIPTS)/setup.tcl
 set out $::env(STAGE_DIR)
 set mode $::env(ECO_MODE)
+# a later pass of the same mode writes its files under a name of its own
+set pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : $mode}]
 
 read_db $::env(ECO_DB)
 set_repair_dont_use
@@ -16,7 +18,7 @@ if {$mode eq "shift"} {
 foreach corner {ss ff} {
     read_spef -corner $corner $::env(ECO_SPEF)
 }
-report_summary $out/timing_${mode}_before.txt
+report_summary $out/timing_${pass}_before.txt
 
 # where every cell stands before the repair
 # placed cells are locked, so that legalizing moves only the new ones and the router keeps its pin access elsewhere
@@ -43,7 +45,7 @@ foreach net [$block getNets] {
         incr renamed
     }
 }
-puts "eco: $mode, $renamed nets renamed apart from instances"
+puts "eco: $pass, $renamed nets renamed apart from instances"
 
 # a clock driver of its own for each sram
 # an sram hung on a register leaf loaded it with the macro's clock pin, and the leaf's registers saw up to 69 ps of
@@ -95,7 +97,7 @@ foreach inst $locked {
         incr resized
     }
 }
-puts "eco: $mode, $resized resized cells legalized again"
+puts "eco: $pass, $resized resized cells legalized again"
 detailed_placement
 check_placement -verbose
 foreach inst $locked {
@@ -121,7 +123,7 @@ dict for {name net} $touched {
         odb::dbWire_destroy [$net getWire]
     }
 }
-puts "eco: $mode, [dict size $touched] nets routed again"
+puts "eco: $pass, [dict size $touched] nets routed again"
 global_route -end_incremental
 global_connect
 
@@ -130,7 +132,7 @@ global_connect
 set_routing_layers -signal M2-M7 -clock M4-M7
 for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $out/drc_$mode.rpt -droute_end_iter 64 -verbose 1} message]
+    set failed [catch {detailed_route -output_drc $out/drc_$pass.rpt -droute_end_iter 64 -verbose 1} message]
     set route_log [utl::teeStringEnd]
     if {!$failed} break
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
@@ -153,26 +155,26 @@ for {set attempt 1} {1} {incr attempt} {
 
 # violations left by the router
 set violations 0
-set channel [open $out/drc_$mode.rpt]
+set channel [open $out/drc_$pass.rpt]
 foreach line [split [read $channel] \n] {
     if {[string match "violation type:*" $line]} {
         incr violations
     }
 }
 close $channel
-set channel [open $out/drc_count_$mode.txt w]
+set channel [open $out/drc_count_$pass.txt w]
 puts $channel "router violations $violations"
 close $channel
-puts "eco: $mode, $violations router violations"
+puts "eco: $pass, $violations router violations"
 
 # extraction drops the router's patches, so the database is written first
-write_db $out/chondrite_ofe_$mode.odb
+write_db $out/chondrite_ofe_$pass.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(STACK_DIR)/rcx_m7.rules
-write_spef $out/chondrite_ofe_$mode.spef
+write_spef $out/chondrite_ofe_$pass.spef
 foreach corner {ss ff} {
-    read_spef -corner $corner $out/chondrite_ofe_$mode.spef
+    read_spef -corner $corner $out/chondrite_ofe_$pass.spef
 }
-report_summary $out/timing_${mode}_after.txt
-report_checks -path_delay max -corner ss -group_path_count 5 -format end > $out/worst_paths_$mode.txt
-report_checks -path_delay min -corner ff -digits 1 >> $out/worst_paths_$mode.txt
+report_summary $out/timing_${pass}_after.txt
+report_checks -path_delay max -corner ss -group_path_count 5 -format end > $out/worst_paths_$pass.txt
+report_checks -path_delay min -corner ff -digits 1 >> $out/worst_paths_$pass.txt
