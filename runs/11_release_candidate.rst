@@ -34,7 +34,7 @@ clocks         pass      clock-pin slew 37.4 ps at TT (limit 60), port registers
                          within 34.4 ps of the mean
 routing, drc   pass      0 router markers, deck clean on the sampled windows
 ir, power      pass      1.49% (10.44 mV), 87.2 mW at TT on the workload
-gatesim       pass      netlist with scan; equiv passes in the functional mode
+gatesim        pass      netlist with scan; equiv passes in the functional mode
 all others     pass      coverage 100% lines, 98.9% branches, mutants 100%
 =============  ========  ==========================================================
 

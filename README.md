@@ -2,9 +2,9 @@
 
 Chondrite-OFE is the epipolar optical-flow engine of an automotive camera SoC. It takes one pixel per cycle from the gather unit on a 900-bit valid/ready bus, computes the Hamming costs of 24 candidates along the pixel's epipolar line, aggregates them semi-globally along three paths (left, upper and upper-right), picks the best candidate with a subpixel fit, converts it to a flow vector, and falls back to the best local match where the result is not unique. Four camera streams interleave cycle by cycle. A 32-bit AHB-Lite slave on the 400 MHz fabric clock holds the per-stream penalties and thresholds. The block `chondrite_ofe` is closed flat on ASAP7 with M8 and M9 removed, at 1.0 GHz at SS (0.63 V, 100 C), with eight SRAM macros at `NUM_PATHS` = 3.
 
-<img src="runs/08_routed.png" width="420" alt="routed chondrite_ofe, one colour a unit">
+<img src="runs/11_routed.png" width="420" alt="routed chondrite_ofe on the three-path floorplan, one colour a unit">
 
-The block is **not signed off**. A full `make signoff` from a clean checkout (run 08, commit 4d2259b) routes it with no DRC marker and meets setup and hold in both modes at SS, TT and FF, and `signoff run` ends SIGNOFF OPEN: 27 checks pass, and two fail and stand in `signoff/pending`, the clock-pin slew at TT on the left path's gated state flops (119 ps on 60 pins against 60 ps, from tree buffers placed about 30 um from their sinks) and the slew at six scan inputs of the input register (0.475 ns against 0.32 ns, from unrepaired 350 um nets out of the `scan_in` port buffers). Their fixes are known but not yet built.
+The block is **not signed off**, and release 1.0 is not made. The latest full `make signoff` (run 11, commit 3df05fa, resumed from its repair stage) builds the three-path floorplan of the plan, routes with no DRC marker, meets the clock-pin slew (37.4 ps at TT against 60) and the scan-input slew that run 08 missed, and passes every own script, but `signoff run` ends SIGNOFF FAIL on three items that stand in `signoff/pending`: setup at SS (-35.1 ps on 217 endpoints, all input and short paths that the repair stage's hold buffers lengthened), nine pins in `u_select` at 0.381 ns against Liberty's 0.32 ns, and the sign-off record, which still holds run 08's figures. A last functional repair pass (`make recheck`) is committed and has not run yet.
 
 ## RTL freeze
 
@@ -14,22 +14,23 @@ The RTL is frozen at commit 3fe9777 (`rtl/`, `tb/`, `model/` and `design.json` a
 
 | target | limit | result | run |
 |---|---|---|---|
-| setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | func +6.8 ps, shift +141 ps; TNS 0 | run 08, 4d2259b |
-| hold at SS and FF (and TT), 8 ps uncertainty | slack >= 0 | func +14.5 / +0.4 / +9.8 ps, shift +0.2 / +0.4 / +9.8 ps (SS / FF / TT); TNS 0 | run 08, 4d2259b |
-| throughput, four streams | 1.0 pixel per cycle | 1.0 (`FIGURE sustained_pixels_per_cycle`) | run 08, 4d2259b |
-| starting utilization | 50% | 49.9% at the floorplan (54.1% after the tree, repair and fill's neighbours) | run 08, 4d2259b |
-| SLVT share | at most 32% of cells | 1.9% of 76,688 | run 08, 4d2259b |
-| placed instances | about 50,000 (estimate) | 76,688 placed cells and 8 macros at `NUM_PATHS` = 3 (63,186 cells after synthesis) | run 08, 4d2259b |
-| port budgets, uncertainty, derates | the specification's | `sdc`, `constrained` and `exceptions` pass; port registers within 28.8 ps of the mean | run 08, 4d2259b |
-| reduced stack | no M8, M9, V7, V8, V9 | derived LEF, layer map and RC data pass the stack check; DRC and LVS pass on it | run 08, 4d2259b |
-| power straps on M6 and M7 | at most 25% of tracks | 17.2% on M6, 15.6% on M7 | run 08, 4d2259b |
-| no shape on M8, M9 or their vias | none | none in the GDS | run 08, 4d2259b |
-| static IR drop | 3% per rail | 1.13% (7.94 mV at TT, 85.0 mW on the workload) | run 08, 4d2259b |
-| DRC, LVS, routing | clean | 0 router markers, DRC clean on 77 of 384 windows, LVS by wire trace | run 08, 4d2259b |
-| clock tree (own targets) | insertion <= 400 ps, skew <= 100 ps at SS | clk 359.8 ps and 60.6 ps, hclk 197.9 ps and 26.1 ps | run 08, 4d2259b |
-| clock-pin slew at TT | at most 60 ps | **119.0 ps on 60 pins** (open) | run 08, 4d2259b |
-| slew, capacitance, fanout | Liberty's | **six scan inputs at up to 0.475 ns** (open) | run 08, 4d2259b |
-| full sign-off | SIGNOFF PASS | SIGNOFF OPEN, two open items | run 08, 4d2259b |
+| target | limit | result | run |
+|---|---|---|---|
+| setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | **func -35.1 ps, 217 endpoints, TNS -3.77 ns** (open); shift +99.3 ps | run 11, 3df05fa |
+| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | func +15.7 / +11.9 / +5.0 ps, shift +5.9 / +9.3 / +5.0 ps | run 11, 3df05fa |
+| throughput, four streams | 1.0 pixel per cycle | 1.0 | run 11, 3df05fa |
+| starting utilization | 50% | 49.8% | run 11, 3df05fa |
+| die area (frozen outline) | 37,720 to 37,721 um2 | 37,720.6 um2 | run 11, 3df05fa |
+| SLVT share | at most 32% of cells | 4.3% of 72,666 | run 11, 3df05fa |
+| placed instances | about 77,000 (planned) | 72,666 cells and 8 macros (63,186 after synthesis, 4,970 hold cells) | run 11, 3df05fa |
+| power straps on M6 and M7 | at most 25% of tracks | 17.2% on M6, 15.6% on M7 | run 11, 3df05fa |
+| no shape on M8, M9 or their vias | none | none in the GDS; layer map and RC data pass the stack check | run 11, 3df05fa |
+| static IR drop | 3% per rail | 1.49% (10.44 mV, 87.2 mW at TT on the workload) | run 11, 3df05fa |
+| DRC, LVS, routing | clean | 0 router markers, DRC clean on the sampled windows, LVS by wire trace | run 11, 3df05fa |
+| clock-pin slew at TT | at most 60 ps | 37.4 ps | run 11, 3df05fa |
+| slew, capacitance, fanout | Liberty's | **nine pins in `u_select` at 0.381 ns** (open) | run 11, 3df05fa |
+| clock tree (own targets) | insertion <= 400 ps, skew <= 100 ps at SS | clk 367.5 ps and 64.7 ps | run 11, 3df05fa |
+| full sign-off | SIGNOFF PASS | SIGNOFF FAIL, three open items | run 11, 3df05fa |
 
 Runs are recorded in `runs/`, with a table in `runs/index.rst`. Open items stand in `signoff/pending`.
 
@@ -47,7 +48,7 @@ bash .ci/run
 
 It runs `make ci`: the bench, coverage and mutants through `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset simulation and its broken copy, the reduced-stack check and its self-test, the flow through global placement, the floorplan and scan check on the placed database and on a broken copy, the feed points against the floorplan's, and `signoff run --early` on the placed database. It takes about 11 minutes and ends with a line `N passed, N failed`.
 
-`make signoff` builds every stage to GDS and the hand-off views, runs the full `signoff run` and then the own scripts with their self-tests. Its last run took about 86 minutes at eight threads (run 08).
+`make signoff` builds every stage to GDS and the hand-off views, runs the full `signoff run` and then the own scripts with their self-tests. A whole run takes about 90 minutes at eight threads on a machine of its own (run 08; runs 10 and 11 shared the machine).
 
 ## Building
 
