@@ -14,8 +14,6 @@ The RTL is frozen at commit 3fe9777 (`rtl/`, `tb/`, `model/` and `design.json` a
 
 | target | limit | result | run |
 |---|---|---|---|
-| target | limit | result | run |
-|---|---|---|---|
 | setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | **func -35.1 ps, 217 endpoints, TNS -3.77 ns** (open); shift +99.3 ps | run 11, 3df05fa |
 | hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | func +15.7 / +11.9 / +5.0 ps, shift +5.9 / +9.3 / +5.0 ps | run 11, 3df05fa |
 | throughput, four streams | 1.0 pixel per cycle | 1.0 | run 11, 3df05fa |
