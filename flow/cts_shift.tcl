@@ -4,9 +4,9 @@ set out $::env(STAGE_DIR)
 read_db $out/func.odb
 set_repair_dont_use
 set ::clock_tree_built 1
-read_constraints shift
-# scan_en is released here because an ICG whose SE is held at 1 passes no edge in the timer, which would leave the gated registers' shift paths unrepaired
-unset_case_analysis [get_ports scan_en]
+# scan_en stays free here because an ICG whose SE is held at 1 passes no edge in the timer, which would leave the gated
+# registers' shift paths unrepaired and their clocks out of the port budgets' mean arrival
+read_constraints shift {scan_en}
 set_wire_estimates
 estimate_parasitics -placement
 report_summary $out/timing_shift_before_repair.txt

@@ -7,17 +7,16 @@ set pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : $mode}]
 read_db $::env(ECO_DB)
 set_repair_dont_use
 set ::clock_tree_built 1
-read_constraints $mode
-set_wire_estimates
-if {$mode eq "shift"} {
-    # an ICG whose SE is held at 1 passes no edge in the timer, which would leave the gated registers' shift paths out
-    unset_case_analysis [get_ports scan_en]
-}
-
-# extracted parasitics, one read per corner
+# extracted parasitics, one read per corner, ahead of the constraints: the port budgets' mean clock arrival is taken
+# while they are read, and sign-off takes it on extracted wires
 foreach corner {ss ff} {
     read_spef -corner $corner $::env(ECO_SPEF)
 }
+# an ICG whose SE is held at 1 passes no edge in the timer, which would leave the gated registers' shift paths out and
+# their clocks out of the port budgets' mean arrival, so scan_en stays free in the shift pass
+read_constraints $mode [expr {$mode eq "shift" ? {scan_en} : {}}]
+set_wire_estimates
+
 report_summary $out/timing_${pass}_before.txt
 
 # where every cell stands before the repair
@@ -86,7 +85,14 @@ if {$mode eq "func"} {
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 # no buffer removal on a routed database; that move also crashed the resizer here (signal 11 in stitchTrees)
 # a few ps of margin against the difference between this extraction and sign-off's own, which left +6.8 ps setup and +0.2 ps hold
-repair_timing -setup -setup_margin 5 -max_passes 5 -skip_buffer_removal
+# slew and capacitance with the extracted parasitics, which read long nets about 1.4 times the global route's wire
+# capacitance (run 11: nine pins in u_select at 0.381 ns against 0.32 on a 107 um net that global route put at 0.269)
+if {$mode eq "func"} {
+    repair_design -slew_margin 10 -cap_margin 10
+}
+# sizing and threshold swaps only: rebuffering on a repaired database stopped on a net whose global route reached one
+# of its two pins (RSZ-0074, run 11's recheck), and on the first pass sizing alone met its estimate
+repair_timing -setup -setup_margin 5 -max_passes 5 -skip_buffer_removal -skip_buffering -skip_gate_cloning
 repair_timing -hold -hold_margin 5 -allow_setup_violations
 
 # a resized cell can grow into its neighbours, so it is unlocked and legalized with the new ones

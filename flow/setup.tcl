@@ -32,9 +32,28 @@ proc set_repair_dont_use {} {
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R SDF* ICG* DFF* DHL* DLL*}
 }
 
-proc read_constraints {mode} {
+# free: ports whose case analysis is left out while the file is read, so that the port budgets' mean clock arrival is
+# taken as sign-off takes it. with scan_en held at 1 the clock gates pass no edge in this timer, the gated registers
+# drop out of the mean, and the shift passes read the input budgets 15 ps early at ff (run 11: 175.4 against 190.6 ps
+# at cand_data[560]), which put hold buffers on functional input paths and cost their setup.
+proc read_constraints {mode {free {}}} {
     # every object that the constraints name must exist
     set lookups {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+    if {[llength $free]} {
+        set ::free_case_ports $free
+        rename ::set_case_analysis ::held_set_case_analysis
+        proc ::set_case_analysis {value objects} {
+            set kept {}
+            foreach object $objects {
+                if {[get_full_name $object] ni $::free_case_ports} {
+                    lappend kept $object
+                }
+            }
+            if {[llength $kept]} {
+                ::held_set_case_analysis $value $kept
+            }
+        }
+    }
     foreach lookup $lookups {
         rename ::$lookup ::loose_$lookup
         proc ::$lookup {args} [string map [list LOOKUP $lookup] {
@@ -49,6 +68,10 @@ proc read_constraints {mode} {
     foreach lookup $lookups {
         rename ::$lookup {}
         rename ::loose_$lookup ::$lookup
+    }
+    if {[llength $free]} {
+        rename ::set_case_analysis {}
+        rename ::held_set_case_analysis ::set_case_analysis
     }
     if {$failed} {
         error $message

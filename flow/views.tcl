@@ -24,7 +24,30 @@ set ::clock_tree_built 1
 # constraints of one mode, resolved
 # write_sdc turns each at_mean_arrival into the reference pin that it picked at this corner, so the file needs nothing from the installation
 if {[info exists ::env(VIEW_MODE)]} {
+    # scan_en's case analysis is set after the file is read: held at 1 while the mean arrival is taken, it stops every
+    # clock gate in this timer, the gated registers drop out of the mean, and the shift budgets would count from a
+    # register 15 ps earlier than sign-off's at ff (run 11)
+    set held {}
+    rename ::set_case_analysis ::held_set_case_analysis
+    proc ::set_case_analysis {value objects} {
+        set kept {}
+        foreach object $objects {
+            if {[get_full_name $object] eq "scan_en"} {
+                lappend ::held $value $object
+            } else {
+                lappend kept $object
+            }
+        }
+        if {[llength $kept]} {
+            ::held_set_case_analysis $value $kept
+        }
+    }
     read_sdc $::env(CONSTRAINTS_DIR)/$::env(VIEW_MODE).sdc
+    rename ::set_case_analysis {}
+    rename ::held_set_case_analysis ::set_case_analysis
+    foreach {value object} $held {
+        set_case_analysis $value $object
+    }
     set sdc $out/$::env(VIEW_MODE).sdc
     write_sdc -no_timestamp $sdc
 
