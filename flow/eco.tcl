@@ -21,11 +21,31 @@ report_summary $out/timing_${pass}_before.txt
 
 # where every cell stands before the repair
 # placed cells are locked, so that legalizing moves only the new ones and the router keeps its pin access elsewhere
+# a threshold swap keeps the cell's layout and pins, so it counts as the same cell here and keeps its wires, and the
+# pass's estimate holds for it; a probe on run 11's database estimated +5.3 ps after a last pass and read -9.2 once the
+# nets of its 28 resized or swapped cells had been routed again
+proc footprint {inst} {
+    regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {} base
+    return [list $base {*}[$inst getLocation] [$inst getOrient]]
+}
+# the net on each pin, by its id since a net may be renamed below, so that any change of connection reroutes both nets
+proc connections {inst} {
+    set found {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        lappend found [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getId]}]
+    }
+    return $found
+}
 set block [ord::get_db_block]
+set ::eco_masters {}
 set before {}
+set wired {}
 set locked {}
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    dict set before [$inst getName] [footprint $inst]
+    dict set wired [$inst getName] [connections $inst]
+    dict set ::eco_masters [$inst getName] [[$inst getMaster] getName]
     if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
@@ -92,18 +112,30 @@ if {$mode eq "func"} {
 }
 # sizing and threshold swaps only: rebuffering on a repaired database stopped on a net whose global route reached one
 # of its two pins (RSZ-0074, run 11's recheck), and on the first pass sizing alone met its estimate
-repair_timing -setup -setup_margin 5 -max_passes 5 -skip_buffer_removal -skip_buffering -skip_gate_cloning
+# pin swaps are left out too, since they change a routed cell's connections in place
+repair_timing -setup -setup_margin 5 -max_passes 5 -skip_buffer_removal -skip_buffering -skip_gate_cloning -skip_pin_swap
 repair_timing -hold -hold_margin 5 -allow_setup_violations
 
-# a resized cell can grow into its neighbours, so it is unlocked and legalized with the new ones
+# a resized cell can grow into its neighbours, so it is unlocked and legalized with the new ones; a threshold swap
+# keeps its place
 set resized 0
+set swapped 0
 foreach inst $locked {
-    if {[[$inst getMaster] getName] ne [lindex [dict get $before [$inst getName]] 0]} {
+    set was [dict get $before [$inst getName]]
+    if {[footprint $inst] ne $was} {
         $inst setPlacementStatus PLACED
         incr resized
     }
 }
-puts "eco: $pass, $resized resized cells legalized again"
+foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && [footprint $inst] eq [dict get $before [$inst getName]]} {
+        # same footprint; count the cells whose threshold changed
+        if {[dict exists $::eco_masters [$inst getName]] && [dict get $::eco_masters [$inst getName]] ne [[$inst getMaster] getName]} {
+            incr swapped
+        }
+    }
+}
+puts "eco: $pass, $resized resized cells legalized again, $swapped threshold swaps keep their place and wires"
 detailed_placement
 check_placement -verbose
 foreach inst $locked {
@@ -113,9 +145,23 @@ foreach inst $locked {
 # nets of new, resized or moved cells lose their wires and are routed again
 set touched {}
 foreach inst [$block getInsts] {
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    if {[dict exists $before $name] && [dict get $before $name] eq [footprint $inst]} {
+        # in place: only nets whose connection at this cell changed
+        set was [dict get $wired $name]
+        foreach {pin net} [connections $inst] {
+            set old [dict get $was $pin]
+            if {$old eq $net} continue
+            foreach changed [list $old $net] {
+                if {$changed eq ""} continue
+                set found [odb::dbNet_getNet $block $changed]
+                if {$found ne "NULL" && ![$found isSpecial]} {
+                    dict set touched [$found getName] $found
+                }
+            }
+        }
+        continue
+    }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} {
