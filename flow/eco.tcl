@@ -102,7 +102,9 @@ if {$mode eq "func"} {
         puts "eco: [$inst getName]/clk driven by [$clone getName], off [$leaf getName]"
     }
 }
-unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+# the smallest delay cell alone: the resizer takes the longest one it may use, and on a routed database a deficit of
+# 0.3 ps at cand_data[513] got an HB4 (+34 ps of hold at ff, 90 ps of setup at ss, which then missed by 12 ps; run 12)
+unset_dont_use {HB1xp67_ASAP7_75t_L}
 # no buffer removal on a routed database; that move also crashed the resizer here (signal 11 in stitchTrees)
 # a few ps of margin against the difference between this extraction and sign-off's own, which left +6.8 ps setup and +0.2 ps hold
 # slew and capacitance with the extracted parasitics, which read long nets about 1.4 times the global route's wire

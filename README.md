@@ -58,7 +58,7 @@ It runs `make ci`: the bench, coverage and mutants through `signoff run --only l
 | `make global_place` | global placement and scan stitching |
 | `make place` | port buffers, detailed placement and repair at SS and FF |
 | `make cts`, `make global_route` | clock trees with port-register balancing and repair in both modes, global route |
-| `make detail_route`, `make eco` | detailed route on M2 to M7, then repair on the routed database with extracted parasitics |
+| `make detail_route`, `make eco`, `make recheck` | detailed route on M2 to M7, repair on the routed database with extracted parasitics (functional, then shift), and a last functional pass on the repaired database with its own extraction |
 | `make final`, `make gds`, `make views` | fill, GDS, and the hand-off views (abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) |
 | `make power-sources` | copies the floorplan's feed points into `signoff/chondrite_ofe.power.toml` |
 
