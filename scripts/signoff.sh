@@ -28,7 +28,14 @@ step() {
 step build make gds views
 
 # the sign-off command, every check
-step signoff signoff run $config -j 8 ${SIGNOFF_ARGS:-}
+# RELEASE=1 writes this build's figures to runs/signoff.csv in a run of their own, and then applies the release bars,
+# which compare every figure with that record; signoff takes --record and --release only in separate runs
+if [ "${RELEASE:-0}" = 1 ]; then
+    step record signoff run $config -j 8 --record
+    step signoff signoff run $config -j 8 --release
+else
+    step signoff signoff run $config -j 8 ${SIGNOFF_ARGS:-}
+fi
 
 # own scripts on the final design
 step reset_x make check-reset-x check-reset-x-selftest
