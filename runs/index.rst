@@ -24,6 +24,7 @@ run  commit        stage         WNS                   TNS      hold   overflow 
 09   56405d7       clock tree    -35.8                 -1,717   +10.0  n/a       n/a                   8,371   three-path floorplan, channel fences, chains by clock gate, split clock leaves
 10   beb75f6       sign-off      +8.3 (sign-off)       0        +1.2   0         4                     8,371   abutted macros leave M4 markers; resized locked cell; cell and net of one name
 11   3df05fa       sign-off      -35.1 (sign-off)      -3,770   +5.0   0         0                     8,371   clock slew and scan inputs met; setup and nine slews in u_select open
+12   a3f36b7       sign-off      +5.2 (sign-off)       0        +4.2   0         0                     8,371   budgets taken with scan_en free; SIGNOFF PASS (record run)
 ===  ============  ============  ====================  =======  =====  ========  ====================  ======  =============================================================
 
 RTL freeze: the RTL is frozen at commit 3fe9777, which runs 04b to 08 use,
@@ -32,4 +33,5 @@ with the outline of 232.470 x 154.980 um (core) fixed from it in run 06.
 Records: ``01_trial_four_paths.rst``, ``02_three_paths.rst``,
 ``03_placed_timing_met.rst``, ``04_clock_tree_global_route.rst``,
 ``05_detail_route_start.rst``, ``06_first_routed.rst``, ``07_signoff_probes.rst``, ``08_clean_signoff.rst``,
-``09_three_path_floorplan.rst``, ``10_three_path_signoff.rst``, ``11_release_candidate.rst``.
+``09_three_path_floorplan.rst``, ``10_three_path_signoff.rst``, ``11_release_candidate.rst``,
+``12_first_pass.rst``.
