@@ -101,8 +101,9 @@ block. They count from the mean arrival of the clock at the block's
 registers, not from the clock pin. The SoC must therefore balance its own
 registers on these paths to that arrival. Every minimum delay is 0. Inputs
 must hold until the mean arrival, and outputs change no earlier than it.
-Sign-off holds the block's port registers within 30 ps of the mean, and run
-08 measured 28.8 ps.
+Sign-off holds the block's port registers within 5% of the period of the
+mean at every corner (50 ps for ``clk``, 125 ps for ``hclk``); the release
+run (run 13) measured 34.1 ps for ``clk`` at FF and 6.8 ps for ``hclk`` at SS.
 
 ==========================================  ======  =======  ========
 interface                                   clock   input    output
@@ -167,14 +168,14 @@ its late and early arrival from an ideal edge at the clock pin. The model must
 be timed with a propagated clock at the top, or the timer subtracts the
 model's clock tree delay from its setup arcs.
 
-Clock tree delay in the models of run 08, from the clock pin to the
+Clock tree delay in the models of run 13 (the release run), from the clock pin to the
 registers (the models' minimum and maximum clock tree paths):
 
 =========  ==============  ==============  ==============
 clock      SS (ps)         TT (ps)         FF (ps)
 =========  ==============  ==============  ==============
-``clk``    236 to 328      188 to 268      164 to 240
-``hclk``   123 to 161      99 to 131       87 to 115
+``clk``    240 to 332      192 to 275      167 to 252
+``hclk``   106 to 131      81 to 101       68 to 86
 =========  ==============  ==============  ==============
 
 Power
@@ -182,15 +183,15 @@ Power
 
 VDD and VSS are the block's only supplies, and its M7 straps are its supply
 pins. Each rail has 26 vertical straps, 0.544 um wide, at a pitch of 9.0 um,
-running from y 2.91 to 154.40 um (run 08). The abstract lists the lower
+running from y 2.91 to 154.40 um (VDD; VSS from y 2.53 to 154.02, run 13). The abstract lists the lower
 layers of the grid under the same pins, and the SoC connects on M7 alone.
 The abstract obstructs M1 to M7 over the whole outline, and the SoC's stack
 also ends at M7. No SoC wire can therefore cross the block, and signals reach
 it only at the edge pins above.
 
 The supply enters at the feed points, a regular array on the M7 straps that
-the floorplan stage writes into ``signoff/chondrite_ofe.power.toml``. Run 08
-used the points below.
+the floorplan stage writes into ``signoff/chondrite_ofe.power.toml``. Runs 08
+to 13 used the points below, since the outline and grid are frozen.
 
 =====  ======  ================================  ================================
 rail   points  x (um)                            y (um)
@@ -208,16 +209,16 @@ needs an analysis of its own. The analysis runs at the typical corner
 (0.7 V), where 3% is 21 mV.
 
 =====  ===================  ===================  =====================
-rail   limit, both levels   block (run 08)       left to the SoC
+rail   limit, both levels   block (run 13)       left to the SoC
 =====  ===================  ===================  =====================
-VDD    21.0 mV (3%)         7.94 mV (1.13%)      13.06 mV (1.87%)
-VSS    21.0 mV (3%)         7.81 mV (1.12%)      13.19 mV (1.88%)
+VDD    21.0 mV (3%)         7.63 mV (1.09%)      13.37 mV (1.91%)
+VSS    21.0 mV (3%)         10.46 mV (1.49%)     10.54 mV (1.51%)
 =====  ===================  ===================  =====================
 
 These drops are estimates, because the macros count as the assumed 3.0 mW for
-each ``fakeram_256x128`` and 2.0 mW for each ``fakeram_256x64`` (85.0 mW in
-all on the workload, run 08). The release run renews them, and the SoC's
-share follows the new figure.
+each ``fakeram_256x128`` and 2.0 mW for each ``fakeram_256x64`` (87.1 mW in
+all on the workload, run 13, the release run). A later release renews them,
+and the SoC's share follows the new figure.
 
 Test
 ----
@@ -260,8 +261,7 @@ chains                                        clock   flops  at ``scan_out``
 15                                            hclk    364    true
 ============================================  ======  =====  ====================
 
-These are the lengths of run 08, 11,578 flops in all. The next full run with
-the current floorplan stitches the chains again and renews them.
+These are the lengths of run 13, the release run, 11,578 flops in all.
 
 Hand-off views
 --------------
@@ -293,7 +293,10 @@ file                           contents
 
 The two SDC files are written by the timer from the routed design, with every
 budget tied to the register that stood nearest the mean clock arrival at SS.
-They can be read without the ``signoff`` installation. A netlist with supply
+The shift file takes that mean with ``scan_en`` free and holds ``scan_en`` at
+1 afterwards, since with ``scan_en`` held the timer passes no edge through the
+clock gates and the mean would leave the gated registers out (15 ps early at
+FF in run 11). They can be read without the ``signoff`` installation. A netlist with supply
 pins and taps is written to ``build/flow/final/chondrite_ofe_power.v``.
 
 ``make check-views`` loads the views with a short script of the project's

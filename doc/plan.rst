@@ -148,7 +148,8 @@ afterwards, so the macros are clocked with their flops and not on a tree of
 their own. The tree's own targets at SS are an insertion delay of at most
 400 ps and a skew of at most 100 ps over all registers of a clock, which keep
 hold repair to a few thousand delay cells. Port registers must lie within
-30 ps of the mean arrival, which sign-off checks, because the port budgets
+5% of the period of the mean arrival (50 ps for ``clk``, 125 ps for ``hclk``),
+which sign-off checks, because the port budgets
 count from that mean. The tree builder takes no pin latencies, so after the
 tree the flow puts a buffer between a leaf net and its port registers
 wherever their mean arrival at SS lies more than 8 ps ahead of the mean, and

@@ -13,11 +13,12 @@ in a run of your own``). ``signoff run signoff/chondrite_ofe.toml -j 8
 ``make signoff RELEASE=1`` (commit c7e6580) now runs the record run and the
 release run apart.
 
-.. image:: 12_routed.png
+.. image:: 13_routed.png
    :width: 600
 
 The picture is drawn by ``scripts/layout_picture.py`` from the final
-database, one colour a unit, macros grey.
+database, one colour a unit, macros grey. At this scale run 12's picture is
+the same file as run 13's, whose copy is shown.
 
 Causes found in run 11 and fixed here
 -------------------------------------

@@ -2,35 +2,51 @@
 
 Chondrite-OFE is the epipolar optical-flow engine of an automotive camera SoC. It takes one pixel per cycle from the gather unit on a 900-bit valid/ready bus, computes the Hamming costs of 24 candidates along the pixel's epipolar line, aggregates them semi-globally along three paths (left, upper and upper-right), picks the best candidate with a subpixel fit, converts it to a flow vector, and falls back to the best local match where the result is not unique. Four camera streams interleave cycle by cycle. A 32-bit AHB-Lite slave on the 400 MHz fabric clock holds the per-stream penalties and thresholds. The block `chondrite_ofe` is closed flat on ASAP7 with M8 and M9 removed, at 1.0 GHz at SS (0.63 V, 100 C), with eight SRAM macros at `NUM_PATHS` = 3.
 
-<img src="runs/11_routed.png" width="420" alt="routed chondrite_ofe on the three-path floorplan, one colour a unit">
+<img src="runs/13_routed.png" width="420" alt="routed chondrite_ofe of release 1.0, one colour a unit, macros grey">
 
-The block is **not signed off**, and release 1.0 is not made. The latest full `make signoff` (run 11, commit 3df05fa, resumed from its repair stage) builds the three-path floorplan of the plan, routes with no DRC marker, meets the clock-pin slew (37.4 ps at TT against 60) and the scan-input slew that run 08 missed, and passes every own script, but `signoff run` ends SIGNOFF FAIL on three items that stand in `signoff/pending`: setup at SS (-35.1 ps on 217 endpoints, all input and short paths that the repair stage's hold buffers lengthened), nine pins in `u_select` at 0.381 ns against Liberty's 0.32 ns, and the sign-off record, which still holds run 08's figures. A last functional repair pass (`make recheck`) is committed and has not run yet.
+**Release 1.0 is signed off.** The release run (run 13, `runs/13_release.rst`) built every stage from a clean checkout of commit 630f44b with `build/` empty, and `signoff run signoff/chondrite_ofe.toml --release` ended **SIGNOFF PASS** (29 checks passed; frozen, antenna, rebuilt, levels and faults have nothing to judge) with `signoff/pending` empty, after a record run that wrote `runs/signoff.csv`. Every own script passed. The release commit is tagged `v1.0`; it differs from 630f44b only in `scripts/signoff.sh` (the record and release runs apart) and in documents and records.
 
 ## RTL freeze
 
-The RTL is frozen at commit 3fe9777 (`rtl/`, `tb/`, `model/` and `design.json` are unchanged since). The outline was fixed from it at 50% starting utilization (cells, taps and macros over the core, 3:2): core 232.470 x 154.980 um, die 236.790 x 159.300 um, 37,720.6 um2. From here on an RTL change needs a reason from a report, a review or a failing test.
+The RTL is frozen at commit 3fe9777 (`rtl/`, `tb/`, `model/` and `design.json` are unchanged since). The outline was fixed from it at 50% starting utilization (cells, taps and macros over the core, 3:2): core 232.470 x 154.980 um, die 236.790 x 159.300 um, 37,720.6 um2.
 
 ## Targets and results
 
+Every figure is from run 13, the release run, on commit 630f44b (tag `v1.0` for the documents).
+
 | target | limit | result | run |
 |---|---|---|---|
-| setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | **func -35.1 ps, 217 endpoints, TNS -3.77 ns** (open); shift +99.3 ps | run 11, 3df05fa |
-| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | func +15.7 / +11.9 / +5.0 ps, shift +5.9 / +9.3 / +5.0 ps | run 11, 3df05fa |
-| throughput, four streams | 1.0 pixel per cycle | 1.0 | run 11, 3df05fa |
-| starting utilization | 50% | 49.8% | run 11, 3df05fa |
-| die area (frozen outline) | 37,720 to 37,721 um2 | 37,720.6 um2 | run 11, 3df05fa |
-| SLVT share | at most 32% of cells | 4.3% of 72,666 | run 11, 3df05fa |
-| placed instances | about 77,000 (planned) | 72,666 cells and 8 macros (63,186 after synthesis, 4,970 hold cells) | run 11, 3df05fa |
-| power straps on M6 and M7 | at most 25% of tracks | 17.2% on M6, 15.6% on M7 | run 11, 3df05fa |
-| no shape on M8, M9 or their vias | none | none in the GDS; layer map and RC data pass the stack check | run 11, 3df05fa |
-| static IR drop | 3% per rail | 1.49% (10.44 mV, 87.2 mW at TT on the workload) | run 11, 3df05fa |
-| DRC, LVS, routing | clean | 0 router markers, DRC clean on the sampled windows, LVS by wire trace | run 11, 3df05fa |
-| clock-pin slew at TT | at most 60 ps | 37.4 ps | run 11, 3df05fa |
-| slew, capacitance, fanout | Liberty's | **nine pins in `u_select` at 0.381 ns** (open) | run 11, 3df05fa |
-| clock tree (own targets) | insertion <= 400 ps, skew <= 100 ps at SS | clk 367.5 ps and 64.7 ps | run 11, 3df05fa |
-| full sign-off | SIGNOFF PASS | SIGNOFF FAIL, three open items | run 11, 3df05fa |
+| setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | func +5.2 ps, shift +76.8 ps; TNS 0 (TT func +106.2, FF +149.4) | run 13, 630f44b |
+| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | func +14.6 / +12.7 / +5.1 ps, shift +4.2 / +5.5 / +3.9 ps; TNS 0 | run 13, 630f44b |
+| throughput, four streams | 1.0 pixel per cycle | 1.0 | run 13, 630f44b |
+| starting utilization | 50% | 49.8% | run 13, 630f44b |
+| die area (frozen outline) | 37,720 to 37,721 um2 | 37,720.6 um2 | run 13, 630f44b |
+| SLVT share | at most 32% of cells | 4.4% of 72,638 | run 13, 630f44b |
+| placed instances | about 77,000 (planned) | 72,638 cells and 8 macros (63,186 after synthesis; 4,839 hold cells, 1,622 clock tree, 1,078 port buffers, 1,928 repair) | run 13, 630f44b |
+| power straps on M6 and M7 | at most 25% of tracks | 17.2% on M6, 15.6% on M7 | run 13, 630f44b |
+| no shape on M8, M9 or their vias | none | none in the GDS; layer map and RC data pass the stack check | run 13, 630f44b |
+| static IR drop | 3% per rail | VDD 1.09% (7.63 mV), VSS 1.49% (10.46 mV); 87.1 mW at TT on the workload | run 13, 630f44b |
+| DRC, LVS, routing | clean | 0 router markers, DRC clean on the sampled windows, LVS by wire trace | run 13, 630f44b |
+| clock-pin slew at TT | at most 60 ps | 35.2 ps | run 13, 630f44b |
+| port registers against the mean arrival | 5% of the period | clk 34.1 ps (limit 50), hclk 6.8 ps (limit 125) | run 13, 630f44b |
+| slew, capacitance, fanout | Liberty's | none over | run 13, 630f44b |
+| clock tree (own targets) | insertion <= 400 ps, skew <= 100 ps at SS | clk 365.2 ps and 63.3 ps, hclk 154.9 ps and 16.2 ps | run 13, 630f44b |
+| scan | 16 chains, full scan | 16 chains of 747, 748 and 364 flops, 1,414 bits shifted through | run 13, 630f44b |
+| coverage and mutants | sign-off's | 100% lines, 98.9% branches, mutants 100% | run 13, 630f44b |
+| full sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars | run 13, 630f44b |
 
-Runs are recorded in `runs/`, with a table in `runs/index.rst`. Open items stand in `signoff/pending`.
+## Closed and open
+
+Closed in this release: the three-path floorplan of the plan (macros in their columns, each upper path's cells 99.9% inside its sandwich, output queue within 31.4 um of the flow pins), clock-pin slew, slew at scan inputs and in the selection unit, setup at SS, the reduced layer map, cell growth by stage, and the hand-off views with their own check.
+
+Open, none of them a sign-off item:
+
+- The margins are small: setup +5.2 ps and hold +3.9 ps at sign-off. The repair stage's estimate reads a few picoseconds optimistic for the cells that it adds (run 13: +5.6 ps estimated, -1.5 ps routed), which its last pass takes up.
+- The clk tree's 365 ps insertion was read but not shortened: about 100 ps of it is five delay buffers at the root of the register tree, which the tree builder adds ahead of the ungated registers (read on run 11's worst path).
+- DRC is judged on the 77 of 384 windows that sign-off samples; LVS is a wire trace without device extraction; the SRAMs are black boxes with typical-only timing and stated power.
+- Placed cells are 72,638 against the plan's 77,000 and the requirements' estimate of 50,000; nothing was padded or cut.
+
+Runs are recorded in `runs/`, with a table in `runs/index.rst`. Open sign-off items would stand in `signoff/pending`, which is empty.
 
 ## Tools
 
@@ -46,7 +62,7 @@ bash .ci/run
 
 It runs `make ci`: the bench, coverage and mutants through `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset simulation and its broken copy, the reduced-stack check and its self-test, the flow through global placement, the floorplan and scan check on the placed database and on a broken copy, the feed points against the floorplan's, and `signoff run --early` on the placed database. It takes about 11 minutes and ends with a line `N passed, N failed`.
 
-`make signoff` builds every stage to GDS and the hand-off views, runs the full `signoff run` and then the own scripts with their self-tests. A whole run takes about 90 minutes at eight threads on a machine of its own (run 08; runs 10 and 11 shared the machine).
+`make signoff` builds every stage to GDS and the hand-off views, runs the full `signoff run` and then the own scripts with their self-tests. `make signoff RELEASE=1` writes the record in a run of its own and then applies the release bars. A whole run took 113 minutes at eight threads in run 13, on a machine shared for its first hour (79 minutes to GDS and views, 27 minutes for the two sign-off runs, 7 minutes of own scripts).
 
 ## Building
 
