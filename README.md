@@ -44,6 +44,7 @@ Open, none of them a sign-off item:
 - The margins are small: setup +5.2 ps and hold +3.9 ps at sign-off. The repair stage's estimate reads a few picoseconds optimistic for the cells that it adds (run 13: +5.6 ps estimated, -1.5 ps routed), which its last pass takes up.
 - The clk tree's 365 ps insertion was read but not shortened: about 100 ps of it is five delay buffers at the root of the register tree, which the tree builder adds ahead of the ungated registers (read on run 11's worst path).
 - DRC is judged on the 77 of 384 windows that sign-off samples; LVS is a wire trace without device extraction; the SRAMs are black boxes with typical-only timing and stated power.
+- Hold cells dominate what the flow adds (4,839 of 9,452): 1,831 of them stand on input-port paths, about two `HB4xp67` on each of the 976 inputs, put there by the clock-tree stage's hold repair, which takes the longest delay cell even for a small deficit (counted on run 13's final database). The repair stage no longer does this; the clock-tree stage is unchanged.
 - Placed cells are 72,638 against the plan's 77,000 and the requirements' estimate of 50,000; nothing was padded or cut.
 
 Runs are recorded in `runs/`, with a table in `runs/index.rst`. Open sign-off items would stand in `signoff/pending`, which is empty.
