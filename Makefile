@@ -416,6 +416,27 @@ check-scan-shift-selftest:
 	else echo "check-scan-shift-selftest: the broken copy is rejected, as expected"; fi
 
 # full sign-off, outside ci: takes hours
+# RECORD=1 renews runs/signoff.csv, and RELEASE=1 applies the release bars against the committed one
 .PHONY: signoff
 signoff:
-	bash scripts/signoff.sh
+	RECORD=$(RECORD) RELEASE=$(RELEASE) bash scripts/signoff.sh
+
+# worst setup path at SS and hold path at FF of each mode, read from sign-off's reports
+SIGNOFF_OUT ?= build/signoff/chondrite_ofe
+.PHONY: worst-paths worst-paths-selftest
+worst-paths:
+	python3 scripts/worst_paths.py $(SIGNOFF_OUT)
+
+# a copy of the reports with one slack line removed must be rejected by that path
+worst-paths-selftest:
+	@rm -rf $(SELFTEST)/worst_paths
+	@for mode in func shift; do for corner in SS FF; do \
+	  mkdir -p $(SELFTEST)/worst_paths/timing/$$mode/$$corner && \
+	  cp $(SIGNOFF_OUT)/timing/$$mode/$$corner/setup.rpt $(SIGNOFF_OUT)/timing/$$mode/$$corner/hold.rpt $(SELFTEST)/worst_paths/timing/$$mode/$$corner/ || exit 1; \
+	done; done
+	@sed -i '0,/slack (/{/slack (/d}' $(SELFTEST)/worst_paths/timing/func/SS/setup.rpt
+	@if python3 scripts/worst_paths.py $(SELFTEST)/worst_paths > $(SELFTEST)/worst_paths.log 2>&1; then \
+	  cat $(SELFTEST)/worst_paths.log; echo "worst-paths-selftest: the report without a slack line passed"; exit 1; fi
+	@grep "worst_paths: FAIL .*func/SS/setup.rpt: path 1: no slack line" $(SELFTEST)/worst_paths.log || { cat $(SELFTEST)/worst_paths.log; \
+	  echo "worst-paths-selftest: no failure for the missing slack line"; exit 1; }
+	@echo "worst-paths-selftest: the report without a slack line is rejected, as expected"

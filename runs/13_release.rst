@@ -10,13 +10,15 @@ only ``scripts/signoff.sh`` (``RELEASE=1``: a record run, then a release
 run) and records, and ``make signoff RELEASE=1`` ran in it: the build step
 found every stage up to date (2 s), then the record run, the release run and
 the own scripts. No flow script, constraint or RTL differs between 630f44b
-and the release commit tagged ``v1.0``.
+and the release commit, c5ff7da.
 
 .. image:: 13_routed.png
    :width: 600
 
 The picture is drawn by ``scripts/layout_picture.py`` from the final
-database, one colour a unit, macros grey.
+database, one colour a unit, macros grey. It was drawn again from the same
+database to add the legend below the die, and its drawing of the die equals
+the first one pixel for pixel.
 
 Stages
 ------
@@ -80,6 +82,30 @@ size           63,186 cells after synthesis, 72,638 placed, wire length 454,340 
                691,099 vias, die 37,720.6 um2
 record         every figure within its band of ``runs/signoff.csv``
 =============  ======================================================================
+
+Worst paths
+-----------
+
+The worst setup path at SS and the worst hold path at FF of each mode were
+read from run 13's sign-off reports after the run, with ``make worst-paths``
+on its ``build/signoff/chondrite_ofe``:
+
+::
+
+    mode   check     start                               end                                                  launch  capture  crpr  uncertainty  slack
+    func   setup SS  u_path_ur.stream_q[0][4]_reg        u_path_ur.path_cost_q[3][29]_reg                      342.9    277.4  25.5         30.0   +5.2
+    func   hold FF   u_left_path.path_cost_q[5][17]_reg  u_left_path.gen_state[2].stored[17]_reg               177.3    225.3   0.0          8.0   +5.1
+    shift  setup SS  rst_n                               u_input.frame_count[1][9]_reg            port 0.0 ref 327.3        -     -            -  +76.8
+    shift  hold FF   scan_in[6]                          u_input.pix_data[18]_reg                 port 0.0 ref 186.7    223.3   0.0          8.0   +3.9
+    times in ps, and a dash marks a term that a max_delay or min_delay path does not have
+
+Launch and capture are the clock arrivals at the start and end registers'
+clock pins. An input's delay is referred to a register's clock pin (ref), so
+its launch is the external delay after that pin's arrival. The shift setup
+path is bounded by the 1.0 ns ``set_max_delay`` from ``rst_n``, which has no
+capture clock, uncertainty or pessimism term. The functional hold path
+launches from the register tree and captures through the ``gen_state[2]``
+clock gate, 48 ps later.
 
 Own scripts
 -----------

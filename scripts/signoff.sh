@@ -4,6 +4,15 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 config=signoff/chondrite_ofe.toml
+record=${RECORD:-0}
+release=${RELEASE:-0}
+
+# the release run reads the committed record and never writes it, so it takes neither --record nor other arguments
+if [ "$release" = 1 ] && { [ "$record" = 1 ] || [ -n "${SIGNOFF_ARGS:-}" ]; }; then
+    echo "signoff: RELEASE=1 takes neither RECORD=1 nor SIGNOFF_ARGS"
+    exit 2
+fi
+
 passed=0
 failed=0
 start_all=$(date +%s)
@@ -24,18 +33,27 @@ step() {
     fi
 }
 
+record_as_committed() {
+    git ls-files --error-unmatch runs/signoff.csv && git diff --exit-code HEAD -- runs/signoff.csv
+}
+
 # every stage to gds
 step build make gds views
 
 # the sign-off command, every check
-# RELEASE=1 writes this build's figures to runs/signoff.csv in a run of their own, and then applies the release bars,
-# which compare every figure with that record; signoff takes --record and --release only in separate runs
-if [ "${RELEASE:-0}" = 1 ]; then
-    step record signoff run $config -j 8 --record
+# RECORD=1 renews runs/signoff.csv from this build, to be committed with the run's record.
+# RELEASE=1 applies the release bars against the committed record, which must be unchanged afterwards.
+if [ "$release" = 1 ]; then
     step signoff signoff run $config -j 8 --release
+    step record record_as_committed
+elif [ "$record" = 1 ]; then
+    step signoff signoff run $config -j 8 --record ${SIGNOFF_ARGS:-}
 else
     step signoff signoff run $config -j 8 ${SIGNOFF_ARGS:-}
 fi
+
+# worst paths of each mode from sign-off's reports, for the run record
+step worst_paths make worst-paths worst-paths-selftest
 
 # own scripts on the final design
 step reset_x make check-reset-x check-reset-x-selftest

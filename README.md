@@ -4,7 +4,15 @@ Chondrite-OFE is the epipolar optical-flow engine of an automotive camera SoC. I
 
 <img src="runs/13_routed.png" width="420" alt="routed chondrite_ofe of release 1.0, one colour a unit, macros grey">
 
-**Release 1.0 is signed off.** The release run (run 13, `runs/13_release.rst`) built every stage from a clean checkout of commit 630f44b with `build/` empty, and `signoff run signoff/chondrite_ofe.toml --release` ended **SIGNOFF PASS** (29 checks passed; frozen, antenna, rebuilt, levels and faults have nothing to judge) with `signoff/pending` empty, after a record run that wrote `runs/signoff.csv`. Every own script passed. The release commit is tagged `v1.0`; it differs from 630f44b only in `scripts/signoff.sh` (the record and release runs apart) and in documents and records.
+**Release 1.0 is signed off.** The release run (run 13, `runs/13_release.rst`) built every stage from a clean checkout of commit 630f44b with `build/` empty, and `signoff run signoff/chondrite_ofe.toml --release` ended **SIGNOFF PASS** (29 checks passed; frozen, antenna, rebuilt, levels and faults have nothing to judge) with `signoff/pending` empty, after a record run that wrote `runs/signoff.csv`. Every own script passed. The release commit is c5ff7da, which differs from 630f44b only in `scripts/signoff.sh` (the record and release runs apart) and in documents and records.
+
+## Releases
+
+| release | commit | run | verdict |
+|---|---|---|---|
+| 1.0 | c5ff7da | run 13 (`runs/13_release.rst`) | SIGNOFF PASS |
+
+A release's commit is named in the commit that follows it, and every release stays buildable from its commit.
 
 ## RTL freeze
 
@@ -12,7 +20,7 @@ The RTL is frozen at commit 3fe9777 (`rtl/`, `tb/`, `model/` and `design.json` a
 
 ## Targets and results
 
-Every figure is from run 13, the release run, on commit 630f44b (tag `v1.0` for the documents).
+Every figure is from run 13, the release run, on commit 630f44b (release commit c5ff7da for the documents).
 
 | target | limit | result | run |
 |---|---|---|---|
@@ -63,7 +71,7 @@ bash .ci/run
 
 It runs `make ci`: the bench, coverage and mutants through `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset simulation and its broken copy, the reduced-stack check and its self-test, the flow through global placement, the floorplan and scan check on the placed database and on a broken copy, the feed points against the floorplan's, and `signoff run --early` on the placed database. It takes about 11 minutes and ends with a line `N passed, N failed`.
 
-`make signoff` builds every stage to GDS and the hand-off views, runs the full `signoff run` and then the own scripts with their self-tests. `make signoff RELEASE=1` writes the record in a run of its own and then applies the release bars. A whole run took 113 minutes at eight threads in run 13, on a machine shared for its first hour (79 minutes to GDS and views, 27 minutes for the two sign-off runs, 7 minutes of own scripts).
+`make signoff` builds every stage to GDS and the hand-off views, runs the full `signoff run`, reads the worst setup and hold path of each mode from its reports (`make worst-paths`, kept in `build/signoff_logs/worst_paths.log`) and then runs the own scripts with their self-tests. `make signoff RECORD=1` does the same with `--record`, which renews `runs/signoff.csv` from that build, and the file is committed with the run's record. `make signoff RELEASE=1` runs with `--release` instead, which compares a build from a clean checkout with the committed `runs/signoff.csv`. It never writes the record, and it fails if the file differs from the commit. A whole run took 113 minutes at eight threads in run 13, which still had a record run ahead of the release run, on a machine shared for its first hour (79 minutes to GDS and views, 27 minutes for the two sign-off runs, 7 minutes of own scripts).
 
 ## Building
 
