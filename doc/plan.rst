@@ -42,7 +42,11 @@ crossing               ``ofe_config_sync``         both     configuration to the
 =====================  ==========================  =======  ===========================================
 
 ``ofe_path_update`` and ``ofe_min_tree`` hold the arithmetic that the four
-paths share.
+paths share. Each path registers the controls of its first loop stage at A+2
+in copies that synthesis must not merge (``keep``), so that no copy drives
+more than about 32 gate pins. The penalties, the start flag and the left
+path's one-hot stream select have one copy for each group of four candidates,
+and the upper paths' bank select has one for each pair.
 
 Left-path loop
 ~~~~~~~~~~~~~~

@@ -16,14 +16,18 @@ module ofe_left_path
   localparam int VECTOR_W = NUM_CAND * PATH_W;
   localparam int GROUPS = 6;
   localparam int GROUP_SIZE = NUM_CAND / GROUPS;
+  localparam int GROUP_W = GROUP_SIZE * PATH_W;
 
   // Index k of a pipeline array holds the pixel registered at edge A+k.
   logic [5:1]                valid_q;
   logic [1:0]                stream_q [1:5];
-  logic                      column_zero_q [1:2];
-  logic [PATH_W-1:0]         p1_q [1:2];
-  logic [PATH_W-1:0]         p2_q [1:2];
+  logic                      column_zero_q;
+  logic [PATH_W-1:0]         p1_q;
+  logic [PATH_W-1:0]         p2_q;
   logic [NUM_CAND*COST_W-1:0] cost_q;
+  logic [GROUPS-1:0]         group_start;
+  logic [GROUPS*PATH_W-1:0]  group_p1;
+  logic [GROUPS*PATH_W-1:0]  group_p2;
   logic [VECTOR_W-1:0]       path_cost_q [3:5];
   logic [GROUPS*PATH_W-1:0]  group_min_q;
   logic [PATH_W-1:0]         path_min_q;
@@ -32,7 +36,6 @@ module ofe_left_path
   logic [NUM_STREAMS-1:0]    state_valid;
 
   logic [VECTOR_W-1:0]       prev;
-  logic                      start;
   logic [VECTOR_W-1:0]       updated;
   logic [GROUPS*PATH_W-1:0]  group_min;
   logic [PATH_W-1:0]         path_min;
@@ -50,13 +53,9 @@ module ofe_left_path
   // pixel fields and distribution copy
   always_ff @(posedge clk) begin
     stream_q[1] <= pix_stream;
-    column_zero_q[1] <= (pix_column == '0);
-    p1_q[1] <= pix_p1;
-    p2_q[1] <= pix_p2;
-
-    column_zero_q[2] <= column_zero_q[1];
-    p1_q[2] <= p1_q[1];
-    p2_q[2] <= p2_q[1];
+    column_zero_q <= (pix_column == '0);
+    p1_q <= pix_p1;
+    p2_q <= pix_p2;
     cost_q <= cost_epi;
 
     for (int k = 2; k <= 5; k++) begin
@@ -65,15 +64,48 @@ module ofe_left_path
   end
 
   // stage 1: state read and update
-  assign prev = state[stream_q[2]];
-  assign start = column_zero_q[2] | ~state_valid[stream_q[2]];
+  // The controls are registered once per group of four path costs, because a
+  // single stream select register drove every state mux bit. The select copy
+  // is one-hot, so each of its bits drives 32 mux bits. keep stops synthesis
+  // from merging the copies.
+  for (genvar g = 0; g < GROUPS; g++) begin : gen_control
+    logic [NUM_STREAMS-1:0] select_copy_q;
+    logic                   column_zero_copy_q;
+    logic [PATH_W-1:0]      p1_copy_q;
+    logic [PATH_W-1:0]      p2_copy_q;
+    logic [GROUP_W-1:0]     group_prev;
 
-  ofe_path_update u_update (
+    (* keep *)
+    always_ff @(posedge clk) begin
+      for (int s = 0; s < NUM_STREAMS; s++) begin
+        select_copy_q[s] <= (stream_q[1] == 2'(s));
+      end
+      column_zero_copy_q <= column_zero_q;
+      p1_copy_q <= p1_q;
+      p2_copy_q <= p2_q;
+    end
+
+    always_comb begin
+      group_prev = '0;
+      for (int s = 0; s < NUM_STREAMS; s++) begin
+        group_prev = group_prev | ({GROUP_W{select_copy_q[s]}} & state[s][GROUP_W*g +: GROUP_W]);
+      end
+    end
+
+    assign prev[GROUP_W*g +: GROUP_W] = group_prev;
+    assign group_start[g] = column_zero_copy_q | ~|(select_copy_q & state_valid);
+    assign group_p1[PATH_W*g +: PATH_W] = p1_copy_q;
+    assign group_p2[PATH_W*g +: PATH_W] = p2_copy_q;
+  end
+
+  ofe_path_update #(
+    .GROUPS (GROUPS)
+  ) u_update (
     .prev     (prev),
     .cost     (cost_q),
-    .p1       (p1_q[2]),
-    .p2       (p2_q[2]),
-    .start    (start),
+    .p1       (group_p1),
+    .p2       (group_p2),
+    .start    (group_start),
     .cost_sat (updated)
   );
 

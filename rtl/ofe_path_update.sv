@@ -1,15 +1,18 @@
 module ofe_path_update
   import ofe_pkg::*;
-(
+#(
+  parameter int GROUPS = 1
+) (
   input  logic [NUM_CAND*PATH_W-1:0] prev,
   input  logic [NUM_CAND*COST_W-1:0] cost,
-  input  logic [PATH_W-1:0]          p1,
-  input  logic [PATH_W-1:0]          p2,
-  input  logic                       start,
+  input  logic [GROUPS*PATH_W-1:0]   p1,
+  input  logic [GROUPS*PATH_W-1:0]   p2,
+  input  logic [GROUPS-1:0]          start,
   output logic [NUM_CAND*PATH_W-1:0] cost_sat
 );
 
   localparam int TERM_W = PATH_W + 2;
+  localparam int GROUP_SIZE = NUM_CAND / GROUPS;
 
   // x + y < z with one carry-save level and a single carry chain
   function automatic logic sum_below(input logic [PATH_W-1:0] x,
@@ -38,11 +41,17 @@ module ofe_path_update
   endfunction
 
   // lower + p1 < p2 is tested as lower < p2 - p1, which needs no state
-  logic signed [PATH_W:0] gap;
+  logic signed [PATH_W:0] gap [GROUPS];
 
-  assign gap = $signed({1'b0, p2}) - $signed({1'b0, p1});
+  for (genvar g = 0; g < GROUPS; g++) begin : gen_gap
+    assign gap[g] = $signed({1'b0, p2[PATH_W*g +: PATH_W]}) - $signed({1'b0, p1[PATH_W*g +: PATH_W]});
+  end
 
   for (genvar d = 0; d < NUM_CAND; d++) begin : gen_cand
+    localparam int GROUP = d / GROUP_SIZE;
+
+    logic [PATH_W-1:0] group_p1;
+    logic [PATH_W-1:0] group_p2;
     logic [COST_W-1:0] cost_here;
     logic [PATH_W-1:0] here;
     logic [PATH_W-1:0] lower;
@@ -65,6 +74,10 @@ module ofe_path_update
     logic              pick_upper;
     logic [PATH_W-1:0] best;
 
+    // controls of the candidate's group
+    assign group_p1 = p1[PATH_W*GROUP +: PATH_W];
+    assign group_p2 = p2[PATH_W*GROUP +: PATH_W];
+
     assign cost_here = cost[COST_W*d +: COST_W];
     assign here = prev[PATH_W*d +: PATH_W];
 
@@ -76,8 +89,8 @@ module ofe_path_update
       assign upper_below_lower = 1'b1;
     end else begin : gen_lower
       assign lower = prev[PATH_W*(d-1) +: PATH_W];
-      assign lower_below_flat = sum_below(lower, p1, here);
-      assign lower_below_jump = $signed({1'b0, lower}) < gap;
+      assign lower_below_flat = sum_below(lower, group_p1, here);
+      assign lower_below_jump = $signed({1'b0, lower}) < gap[GROUP];
     end
 
     if (d == NUM_CAND - 1) begin : gen_last
@@ -87,19 +100,19 @@ module ofe_path_update
       assign upper_below_lower = 1'b0;
     end else begin : gen_upper
       assign upper = prev[PATH_W*(d+1) +: PATH_W];
-      assign upper_below_flat = sum_below(upper, p1, here);
-      assign upper_below_jump = $signed({1'b0, upper}) < gap;
+      assign upper_below_flat = sum_below(upper, group_p1, here);
+      assign upper_below_jump = $signed({1'b0, upper}) < gap[GROUP];
       if (d != 0) begin : gen_both
         assign upper_below_lower = upper < lower;
       end
     end
 
-    assign jump_below_flat = p2 < here;
+    assign jump_below_flat = group_p2 < here;
 
     // terms with C(d), saturated
-    assign cost_p1 = TERM_W'(cost_here) + TERM_W'(p1);
+    assign cost_p1 = TERM_W'(cost_here) + TERM_W'(group_p1);
     assign flat_term = saturate(TERM_W'(cost_here) + TERM_W'(here));
-    assign jump_term = saturate(TERM_W'(cost_here) + TERM_W'(p2));
+    assign jump_term = saturate(TERM_W'(cost_here) + TERM_W'(group_p2));
     assign lower_term = saturate(cost_p1 + TERM_W'(lower));
     assign upper_term = saturate(cost_p1 + TERM_W'(upper));
 
@@ -116,7 +129,7 @@ module ofe_path_update
                 | ({PATH_W{pick_upper}} & upper_term);
 
     // A started path must not see prev, which may be unwritten.
-    assign cost_sat[PATH_W*d +: PATH_W] = start ? PATH_W'(cost_here) : best;
+    assign cost_sat[PATH_W*d +: PATH_W] = start[GROUP] ? PATH_W'(cost_here) : best;
   end
 
 endmodule

@@ -21,6 +21,9 @@ module ofe_upper_path
   localparam int GROUPS = 6;
   localparam int GROUP_SIZE = NUM_CAND / GROUPS;
   localparam int NUM_BANKS = 2;
+  localparam int SELECTS = 2 * GROUPS;
+  localparam int SELECT_SPAN = VECTOR_W / SELECTS;
+  localparam int SELECT_W = (KIND == 0) ? 2 : 1;
 
   localparam logic [6:0] LAST_COLUMN = 7'(NUM_COLUMNS - 1);
 
@@ -28,10 +31,14 @@ module ofe_upper_path
   logic [6:1]                 valid_q;
   logic [1:0]                 stream_q [1:6];
   logic [6:0]                 column_q [1:6];
-  logic                       start_q [1:2];
-  logic [PATH_W-1:0]          p1_q [1:2];
-  logic [PATH_W-1:0]          p2_q [1:2];
+  logic                       start_q;
+  logic [PATH_W-1:0]          p1_q;
+  logic [PATH_W-1:0]          p2_q;
   logic [NUM_CAND*COST_W-1:0] cost_q;
+  logic [SELECT_W-1:0]        select [SELECTS];
+  logic [GROUPS-1:0]          group_start;
+  logic [GROUPS*PATH_W-1:0]   group_p1;
+  logic [GROUPS*PATH_W-1:0]   group_p2;
   logic [VECTOR_W-1:0]        path_cost_q [3:5];
   logic [GROUPS*PATH_W-1:0]   group_min_q;
   logic [PATH_W-1:0]          path_min_q;
@@ -115,13 +122,9 @@ module ofe_upper_path
   always_ff @(posedge clk) begin
     stream_q[1] <= pix_stream;
     column_q[1] <= pix_column;
-    start_q[1] <= start_now;
-    p1_q[1] <= pix_p1;
-    p2_q[1] <= pix_p2;
-
-    start_q[2] <= start_q[1];
-    p1_q[2] <= p1_q[1];
-    p2_q[2] <= p2_q[1];
+    start_q <= start_now;
+    p1_q <= pix_p1;
+    p2_q <= pix_p2;
     cost_q <= cost_epi;
 
     for (int k = 2; k <= 6; k++) begin
@@ -130,15 +133,51 @@ module ofe_upper_path
     end
   end
 
+  // The bank select is registered once per pair of path costs and the other
+  // stage 1 controls once per group of four, because a single select register
+  // drove all 192 read data mux bits through five buffer levels. A select copy
+  // drives 16 mux bits (32 pins). keep stops synthesis from merging the copies.
+  for (genvar h = 0; h < SELECTS; h++) begin : gen_select
+    logic [SELECT_W-1:0] select_copy_q;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      select_copy_q <= stream_q[1][SELECT_W-1:0];
+    end
+
+    assign select[h] = select_copy_q;
+  end
+
+  for (genvar g = 0; g < GROUPS; g++) begin : gen_control
+    logic              start_copy_q;
+    logic [PATH_W-1:0] p1_copy_q;
+    logic [PATH_W-1:0] p2_copy_q;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      start_copy_q <= start_q;
+      p1_copy_q <= p1_q;
+      p2_copy_q <= p2_q;
+    end
+
+    assign group_start[g] = start_copy_q;
+    assign group_p1[PATH_W*g +: PATH_W] = p1_copy_q;
+    assign group_p2[PATH_W*g +: PATH_W] = p2_copy_q;
+  end
+
   // stage 1: read data and update
-  assign read_data = bank_data[stream_q[2][0]];
+  for (genvar h = 0; h < SELECTS; h++) begin : gen_read
+    assign read_data[SELECT_SPAN*h +: SELECT_SPAN] = bank_data[select[h][0]][SELECT_SPAN*h +: SELECT_SPAN];
+  end
 
   if (KIND == 0) begin : gen_hold
     // UL keeps the word read at column x for the stream's next pixel, which
     // uses it as column x-1.
     logic [VECTOR_W-1:0] hold [NUM_STREAMS];
 
-    assign prev = hold[stream_q[2]];
+    for (genvar h = 0; h < SELECTS; h++) begin : gen_prev
+      assign prev[SELECT_SPAN*h +: SELECT_SPAN] = hold[select[h]][SELECT_SPAN*h +: SELECT_SPAN];
+    end
 
     for (genvar s = 0; s < NUM_STREAMS; s++) begin : gen_stream
       logic hold_clock;
@@ -162,12 +201,14 @@ module ofe_upper_path
     assign prev = read_data;
   end
 
-  ofe_path_update u_update (
+  ofe_path_update #(
+    .GROUPS (GROUPS)
+  ) u_update (
     .prev     (prev),
     .cost     (cost_q),
-    .p1       (p1_q[2]),
-    .p2       (p2_q[2]),
-    .start    (start_q[2]),
+    .p1       (group_p1),
+    .p2       (group_p2),
+    .start    (group_start),
     .cost_sat (updated)
   );
 
