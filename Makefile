@@ -340,7 +340,7 @@ FINAL_GDS ?= $(BUILD)/final/chondrite_ofe.gds
 CLOCK_DB ?= $(BUILD)/final/chondrite_ofe.odb
 CLOCK_SPEF ?= $(BUILD)/recheck/chondrite_ofe.spef
 SELFTEST := $(BUILD)/selftest
-CHECK_ENV = $(STAGE_ENV) CLOCK_SKEW_LIMIT_PS=100 CLOCK_INSERTION_LIMIT_PS=400 UTILIZATION_TARGET=50 UTILIZATION_TOLERANCE=1
+CHECK_ENV = $(STAGE_ENV) CLOCK_SKEW_LIMIT_PS=60 CLOCK_INSERTION_LIMIT_PS=280 UTILIZATION_TARGET=50 UTILIZATION_TOLERANCE=1
 
 .PHONY: check-straps check-straps-selftest check-top-layers check-top-layers-selftest check-slvt check-slvt-selftest
 .PHONY: check-utilization check-utilization-selftest check-clock-tree check-clock-tree-selftest check-layout check-layout-selftest

@@ -146,18 +146,50 @@ Clock tree
 ~~~~~~~~~~
 
 The flow builds its own tree for each clock with SLVT ``BUFx12f`` buffers,
-estimates clock wires on M5 and routes them on M4 to M7. The SRAM clock pins are taken off the net while
-the tree is built and joined to the nearest leaf of the ungated register tree
-afterwards, so the macros are clocked with their flops and not on a tree of
-their own. The tree's own targets at SS are an insertion delay of at most
-400 ps and a skew of at most 100 ps over all registers of a clock, which keep
-hold repair to a few thousand delay cells. Port registers must lie within
-5% of the period of the mean arrival (50 ps for ``clk``, 125 ps for ``hclk``),
-which sign-off checks, because the port budgets
-count from that mean. The tree builder takes no pin latencies, so after the
-tree the flow puts a buffer between a leaf net and its port registers
-wherever their mean arrival at SS lies more than 8 ps ahead of the mean, and
-measures again, for up to eight rounds.
+estimates clock wires on M5 and routes them on M4 to M7. A ``BUFx24`` at the
+``clk`` pin drives the trunk to the tree's root, because the port's driving
+cell alone took 34 ps on that 80 um wire.
+
+Every clock gate is cloned before the tree is built, one copy (``ICGx4``)
+for each group of at most 20 of its registers within 25 um, placed at the
+group's centre. A copy drives its registers directly, as a leaf buffer
+would, and no tree is built behind a gate. The gates are the sinks of a tree
+of their own beside the register tree, whose extra root buffer stands for the
+gate's delay, so no branch is padded at the root. In release 1.0 one gate per
+enable drove up to 1,036 registers through a tree of up to six levels, and
+every other branch was padded to the deepest with five delay buffers at the
+root. After the tree, leaf drivers whose registers span more than 20 um and
+last upper-level buffers whose loads span more than 45 um are cloned, one
+copy for each part at the part's centre.
+
+The SRAM clock pins are taken off the net while the tree is built. Each SRAM
+then gets a buffer of its own next to its clock pin, fed two levels above the
+nearest leaf of the ungated tree, so that the macro is clocked a little ahead
+of its registers. That gains setup on the read data, which feeds the path
+update, and hold at the macro's inputs.
+
+The candidate input registers stand behind the copies of ``u_input``'s gate.
+Their hold checks count from the mean arrival with no clock path shared, so
+5% derate on both clocks, 8 ps of uncertainty and the hold time must be
+covered at FF. Their gates therefore get a branch of their own from the
+trunk, with three levels of buffers for parts within 120, 60 and 30 um, and
+that branch is delayed one buffer at a time, at its root while every part is
+early and then at each part that still is, until the registers of each part
+stand about 20 ps ahead of the mean arrival at FF.
+
+The tree's own targets at SS are an insertion delay of at most 280 ps and a
+skew of at most 60 ps over all registers of a clock. Port registers must lie
+within 5% of the period of the mean arrival (50 ps for ``clk``, 125 ps for
+``hclk``), which sign-off checks, because the port budgets count from that
+mean. The tree builder takes no pin latencies, so after the tree the flow
+puts a buffer between a leaf net and its other port registers wherever their
+mean arrival at SS lies more than 8 ps ahead of the mean, and measures again,
+for up to eight rounds.
+
+Hold repair uses the two smallest delay cells, ``HB1xp67`` and ``HB2xp67``,
+and may not cost setup. The resizer takes the longest delay cell that it may
+use, and with all four it put an ``HB4xp67`` on deficits of a few
+picoseconds (release 1.0: 4,792 of 4,839 hold cells).
 
 Routing and repair
 ------------------
@@ -169,6 +201,80 @@ and hold with every placed cell locked, first under the functional and then
 under the shift constraints, and routes only the touched nets again. It
 removes no buffer, and where the router finds no access point at a pin of
 an untouched net, that net is routed again as a whole.
+
+Repair margins
+~~~~~~~~~~~~~~
+
+Each repair aims at a margin above zero slack, because its estimate moves
+once its cells are placed, routed and extracted. The margins below follow
+from the slack lost between each repair and the next measurement in runs 10
+to 13, so that sign-off meets the specification's 20 ps of setup at SS in
+the functional mode and 5 ps of hold in both modes at every corner. Slack
+changes are in ps and a negative figure is a loss. Setup is at SS and hold
+at FF in the functional mode unless a row says otherwise.
+
+=========================================================  ======  ======  ======  ======
+step                                                       run 10  run 11  run 12  run 13
+=========================================================  ======  ======  ======  ======
+tree stage result to global route input, setup             -37.4   -51.4   -50.5   -50.5
+tree stage result to global route input, hold              -7.2    -7.0    -7.0    -7.0
+global route estimate to detailed route extraction, setup  -4.5    -16.8   -2.0    -2.0
+global route result to detailed route extraction, hold     -11.4   -10.6   -6.2    -6.2
+functional pass estimate to its routed result, setup       +0.2    -21.2   -17.3   -7.1
+functional pass estimate to its routed result, hold        -3.9    -1.0    not     -7.2
+                                                                           kept
+shift pass estimate to sign-off, shift hold at FF or SS    -3.8    0.0     not     -1.1
+                                                                           kept
+last functional pass estimate to its routed result, setup  no      no      not     -0.5
+                                                           pass    pass    kept
+last functional figure to sign-off, setup                  +2.2    +12.3   0.0     0.0
+last functional figure to sign-off, hold at FF or SS       0.0     0.0     -0.7    -0.3
+=========================================================  ======  ======  ======  ======
+
+Run 09 read the same figures as run 10 up to the input of global route, and
+runs 12 and 13 read the same figures up to detailed route. Run 10's last
+functional figure is that of the functional pass, ahead of the shift pass.
+In runs 10 and 11 the repair stage read the constraints before the extracted
+parasitics, so the port budgets counted from a mean clock arrival on
+estimated wires, and the last functional figure of those runs (run 11: -47.4
+ps against sign-off's -35.1) is not used.
+
+=======================  =====  =====  ==============================  ==============================
+repair                   setup  hold   setup from                      hold from
+=======================  =====  =====  ==============================  ==============================
+placement                20     none   the sign-off figure             not repaired against ideal
+                                                                       clocks
+clock tree, functional   20     5      the sign-off figure             global route repairs its own
+                                                                       loss of up to 7.2 (run 10)
+clock tree, shift        0      10     shift setup gains 63 to 84 ps   its loss leaves 6 to 13
+                                       before the shift pass (runs     endpoints to the shift pass
+                                       10, 11, 13)                     (runs 10, 13)
+global route             40     10     20, 16.8 (run 11) and 3.2       10.6 (run 11); run 10's 11.4
+                                                                       is left to the functional pass
+repair, functional pass  30     8      20, 7.1 (run 13) and 2.9        7.2 (run 13) and 0.8
+repair, shift pass       5      10     shift setup of 77.1 ps or more  5, 3.8 (run 10) and 1.2
+                                       there (runs 10 to 13)
+last functional pass     25     6      20, 0.5 (run 13) and 4.5        5, 0.7 (run 12) and 0.3
+=======================  =====  =====  ==============================  ==============================
+
+Global route's repair closed its input deficit of 73 to 137 ps to its own
+estimate in every run. That deficit comes from the tree stage's delay cells
+and the change from estimated to routed wires, and placement and the tree
+therefore aim only at the sign-off figure. After global route, setup can be
+recovered only by sizing, so global route and each later repair aim at the
+sign-off figure plus their worst loss to the next repair, or to sign-off for
+the last functional pass, which also keeps room for the larger number of
+cells that it will resize. Run 13's loss stands for the functional pass,
+because the losses of runs 11 and 12 came from delay cells above the
+smallest one and from routing threshold swaps again, which the repair stage
+no longer does. A hold margin before the last hold repair of a mode only
+keeps violations from the next repair, and the last functional pass stays
+below the shift pass, which also times the functional paths with ``scan_en``
+free, to avoid delay cells whose routing loss no later pass could repair.
+
+Global route holds 10 ps and not 13, because on run 13's routed database
+1,509 endpoints lay within 13 ps of hold at FF against 436 within 10, so the
+larger margin would have cost about a thousand delay cells before routing.
 
 Test structure
 --------------

@@ -155,19 +155,131 @@ proc balance_port_registers {clock inputs outputs tolerance buffer} {
     puts [report_port_registers $clock $inputs $outputs]
 }
 
-# sinks split in halves across their longer side until each part spans at most span dbu (half perimeter)
-proc split_sinks {sinks span} {
+# sinks split in halves across their longer side until each part spans at most span dbu (half perimeter) and holds
+# at most count sinks
+proc split_sinks {sinks span {count 0}} {
     set xs [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
     set ys [lsort -integer [lmap sink $sinks {lindex $sink 2}]]
     set width [expr {[lindex $xs end] - [lindex $xs 0]}]
     set height [expr {[lindex $ys end] - [lindex $ys 0]}]
-    if {$width + $height <= $span || [llength $sinks] < 2} {
+    set crowded [expr {$count > 0 && [llength $sinks] > $count}]
+    if {($width + $height <= $span && !$crowded) || [llength $sinks] < 2} {
         return [list $sinks]
     }
     set index [expr {$width >= $height ? 1 : 2}]
     set sorted [lsort -integer -index $index $sinks]
     set half [expr {[llength $sorted] / 2}]
-    return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $span] [split_sinks [lrange $sorted $half end] $span]]
+    return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $span $count] [split_sinks [lrange $sorted $half end] $span $count]]
+}
+
+# clock gates at their registers
+# every clock gate is cloned on its own enable, test enable and clock nets for each part of its registers (at most
+# count registers within span_um), and each copy stands at its part's centre and drives the part directly, as a leaf
+# buffer would. the copies take the given master.
+proc clone_clock_gates {span_um count master_name} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set span [expr {round($span_um * $dbu)}]
+    set master [[ord::get_db] findMaster $master_name]
+    set gates {}
+    foreach inst [$block getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            lappend gates $inst
+        }
+    }
+    set clones 0
+    foreach inst $gates {
+        set output [$inst findITerm GCLK]
+        set net [$output getNet]
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {$iterm eq $output} continue
+            if {![is_register [$iterm getInst]]} {
+                error "clone_clock_gates: [$net getName] reaches [[$iterm getInst] getName], which is no register"
+            }
+            lassign [$iterm getAvgXY] found x y
+            lappend sinks [list $iterm $x $y]
+        }
+        set index 0
+        foreach part [split_sinks $sinks $span $count] {
+            set sum_x 0
+            set sum_y 0
+            foreach sink $part {
+                incr sum_x [lindex $sink 1]
+                incr sum_y [lindex $sink 2]
+            }
+            set x [expr {round($sum_x / double([llength $part]) - [$master getWidth] / 2.0)}]
+            set y [expr {round($sum_y / double([llength $part]) - [$master getHeight] / 2.0)}]
+            if {$index == 0} {
+                set gate $inst
+                $gate swapMaster $master
+            } else {
+                set gate [odb::dbInst_create $block $master "[$inst getName]_part$index"]
+                foreach pin {ENA SE CLK} {
+                    [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+                }
+                set part_net [odb::dbNet_create $block "[$net getName]_part$index"]
+                $part_net setSigType CLOCK
+                [$gate findITerm GCLK] connect $part_net
+                foreach sink $part {
+                    set iterm [lindex $sink 0]
+                    $iterm disconnect
+                    $iterm connect $part_net
+                }
+                incr clones
+            }
+            $gate setLocation $x $y
+            $gate setPlacementStatus PLACED
+            incr index
+        }
+    }
+    puts [format "clone_clock_gates: %d clock gates, %d copies for parts wider than %.0f um or above %d registers" \
+        [llength $gates] $clones $span_um $count]
+}
+
+# the net that drives a cell's input, levels buffers above the given net
+proc clock_net_above {net levels} {
+    for {set level 0} {$level < $levels} {incr level} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            return $net
+        }
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                set net [$iterm getNet]
+            }
+        }
+    }
+    return $net
+}
+
+# a clock buffer of its own for each sram, next to its clock pin, fed levels above the nearest leaf of its clock's
+# ungated tree
+proc attach_macro_clocks {macro_clocks levels buffer} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $buffer]
+    foreach entry $macro_clocks {
+        lassign $entry iterm root_name
+        set leaf [nearest_clock_leaf [$block findNet $root_name] [$iterm getBBox]]
+        set source [clock_net_above $leaf $levels]
+        set inst [$iterm getInst]
+        set name "[$inst getName]_clock"
+        set driver [odb::dbInst_create $block $master "${name}_buffer"]
+        set net [odb::dbNet_create $block $name]
+        $net setSigType CLOCK
+        [$driver findITerm A] connect $source
+        [$driver findITerm Y] connect $net
+        $iterm connect $net
+        lassign [$iterm getAvgXY] found x y
+        $driver setLocation [expr {$x - [$master getWidth]}] [expr {$y - [$master getHeight] / 2}]
+        $driver setPlacementStatus PLACED
+        puts "cts: [$inst getName]/clk driven by [$driver getName] from [$source getName]"
+    }
 }
 
 # gives each clock leaf a driver within reach of its registers
@@ -323,4 +435,264 @@ proc report_clock_leaf_reach {label} {
         }
     }
     return [format "clock leaf reach%s: longest %.1f um, %d register clock pins over 20 um from their driver (%s)" $label $longest $over $longest_pin]
+}
+
+# clock arrival at ss by branch: the ungated registers, the registers behind each clock gate (its copies together),
+# the srams and the port registers, in ps
+proc report_clock_branches {path} {
+    set block [ord::get_db_block]
+    set branches {}
+    foreach pin [get_pins -hierarchical */CLK] {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {$inst eq "NULL" || ![is_register $inst]} continue
+        set clocks [get_property $pin clocks]
+        if {![llength $clocks]} continue
+        set clock [get_name [lindex $clocks 0]]
+        # up through the tree's buffers to the first clock gate, if any
+        set net [[$inst findITerm CLK] getNet]
+        set branch "$clock ungated"
+        while {$net ne "NULL"} {
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$driver eq ""} break
+            set master_name [[$driver getMaster] getName]
+            if {[string match ICG* $master_name]} {
+                regsub {(_part[0-9]+)?(_split[0-9]+)?$} [$driver getName] {} gate
+                regsub {^clone_[0-9]+_} $gate {} gate
+                regsub {\.u_cell$} $gate {} gate
+                set branch "$clock gate $gate"
+                break
+            }
+            if {![string match BUF* $master_name]} break
+            set net [[$driver findITerm A] getNet]
+        }
+        dict lappend branches $branch [get_property $pin arrival_max_rise]
+    }
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set pin [get_pins "[$inst getName]/clk"]
+        dict lappend branches "clk srams" [get_property $pin arrival_max_rise]
+    }
+    set channel [open $path w]
+    puts $channel [format "%-52s %6s %8s %8s %8s" branch sinks min mean max]
+    foreach branch [lsort [dict keys $branches]] {
+        set values [lsort -real [dict get $branches $branch]]
+        set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        puts $channel [format "%-52s %6d %8.1f %8.1f %8.1f" $branch [llength $values] [lindex $values 0] $mean [lindex $values end]]
+    }
+    close $channel
+    puts [exec cat $path]
+}
+
+# gives each upper tree buffer a driver within reach of the buffers and gates that it drives
+# the register tree's last upper level drives up to 20 leaf drivers spread over 40 um or more, so at the far side of the
+# tree the wire to the leaf drivers took 30 to 50 ps. each upper buffer whose loads span more than span_um is cloned
+# on the same input net for each part of its loads, at the part's centre.
+proc split_clock_branches {span_um {count 0}} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set span [expr {round($span_um * $dbu)}]
+    set drivers {}
+    foreach inst [$block getInsts] {
+        if {[string match clkbuf_*_regs* [$inst getName]] && ![string match clkbuf_leaf_* [$inst getName]]} {
+            lappend drivers $inst
+        }
+    }
+    set clones 0
+    foreach inst $drivers {
+        set output [$inst findITerm Y]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+        set net [$output getNet]
+        set loads {}
+        set registers 0
+        foreach iterm [$net getITerms] {
+            if {$iterm eq $output} continue
+            set load [$iterm getInst]
+            if {[is_register $load] || [[$load getMaster] isBlock]} {
+                incr registers
+                continue
+            }
+            # the last upper level only: its loads are leaf drivers and gates
+            if {![string match clkbuf_leaf_* [$load getName]] && ![string match ICG* [[$load getMaster] getName]]} {
+                incr registers
+                continue
+            }
+            lassign [$iterm getAvgXY] found x y
+            lappend loads [list $iterm $x $y]
+        }
+        if {$registers || [llength $loads] < 2} continue
+        set parts [split_sinks $loads $span $count]
+        if {[llength $parts] < 2} continue
+        set master [$inst getMaster]
+        set index 0
+        foreach part $parts {
+            set sum_x 0
+            set sum_y 0
+            foreach load $part {
+                incr sum_x [lindex $load 1]
+                incr sum_y [lindex $load 2]
+            }
+            set x [expr {round($sum_x / double([llength $part]) - [$master getWidth] / 2.0)}]
+            set y [expr {round($sum_y / double([llength $part]) - [$master getHeight] / 2.0)}]
+            if {$index == 0} {
+                set driver $inst
+            } else {
+                set name "[$inst getName]_branch$index"
+                while {[$block findInst $name] ne "NULL"} {
+                    append name _
+                }
+                set driver [odb::dbInst_create $block $master $name]
+                [$driver findITerm A] connect [[$inst findITerm A] getNet]
+                set part_net [odb::dbNet_create $block "${name}_net"]
+                $part_net setSigType CLOCK
+                [$driver findITerm Y] connect $part_net
+                foreach load $part {
+                    set iterm [lindex $load 0]
+                    $iterm disconnect
+                    $iterm connect $part_net
+                }
+                incr clones
+            }
+            $driver setLocation $x $y
+            $driver setPlacementStatus PLACED
+            incr index
+        }
+    }
+    puts [format "split_clock_branches: %d clones for upper tree buffers whose loads span more than %.0f um" $clones $span_um]
+}
+
+# clock gates hang one level above the leaves of their clock's tree, beside the leaf buffers
+# each gate copy drives at most 20 registers as a leaf buffer does, so fed from the net that feeds the nearest leaf
+# buffers it clocks its registers with about the same latency as theirs.
+proc attach_clock_gates {gate_clocks} {
+    set block [ord::get_db_block]
+    set levels {}
+    foreach entry $gate_clocks {
+        lassign $entry iterm root
+        set leaf [nearest_clock_leaf $root [[$iterm getInst] getBBox]]
+        set source [clock_net_above $leaf 1]
+        $iterm connect $source
+        dict incr levels [$source getName]
+    }
+    puts [format "attach_clock_gates: %d gates on %d nets above the leaves" [llength $gate_clocks] [dict size $levels]]
+}
+
+# delays a clock branch until the mean offset at ff of the input registers behind the gates of each of its lowest
+# parts reaches target_ps: one buffer at a time at the branch's root while every part is early, then at the drivers
+# of the parts that still are.
+proc delay_gate_branch {root_name pattern inputs target_ps buffer} {
+    set block [ord::get_db_block]
+    set inserted 0
+    for {set round 0} {$round <= 12} {incr round} {
+        set parts {}
+        set slow {}
+        dict for {pin corners} [port_register_offsets clk $inputs {}] {
+            set gate ""
+            foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+                if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+                    set gate [$iterm getInst]
+                }
+            }
+            if {$gate eq ""} continue
+            set part [[$gate findITerm CLK] getNet]
+            if {![string match $pattern [$part getName]]} continue
+            dict lappend parts [$part getName] [dict get $corners ff]
+            dict lappend slow [$part getName] [dict get $corners ss]
+        }
+        if {![dict size $parts]} {
+            error "delay_gate_branch: no input register behind a net like $pattern"
+        }
+        set low 1e9
+        set high -1e9
+        set early {}
+        dict for {name values} $parts {
+            set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+            set low [expr {min($low, [tcl::mathfunc::min {*}$values])}]
+            set high [expr {max($high, [tcl::mathfunc::max {*}$values])}]
+            if {$mean < $target_ps} {
+                lappend early $name
+            }
+        }
+        set slow_values [concat {*}[dict values $slow]]
+        puts [format "delay_gate_branch: round %d, %d parts, registers at %.1f to %.1f ps from the mean at ff (%.1f to %.1f at ss), %d parts early" \
+            $round [dict size $parts] $low $high [tcl::mathfunc::min {*}$slow_values] [tcl::mathfunc::max {*}$slow_values] [llength $early]]
+        if {![llength $early]} {
+            puts "delay_gate_branch: $inserted buffers inserted"
+            return
+        }
+        if {[llength $early] == [dict size $parts]} {
+            set early [list $root_name]
+        }
+        foreach name $early {
+            set net [$block findNet $name]
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            set delay [odb::dbInst_create $block [[ord::get_db] findMaster $buffer] "${name}_delay$round"]
+            set delay_net [odb::dbNet_create $block "${name}_delay${round}_net"]
+            $delay_net setSigType CLOCK
+            [$delay findITerm A] connect $net
+            [$delay findITerm Y] connect $delay_net
+            foreach iterm [$net getITerms] {
+                if {![$iterm isOutputSignal] && [$iterm getInst] ne $delay} {
+                    $iterm disconnect
+                    $iterm connect $delay_net
+                }
+            }
+            # the part's net keeps its name and its loads, behind the new buffer
+            $net rename "${name}_feed$round"
+            $delay_net rename $name
+            $delay setLocation {*}[$driver getLocation]
+            $delay setPlacementStatus PLACED
+            incr inserted
+        }
+        estimate_parasitics -placement
+    }
+    error "delay_gate_branch: parts stay early after 12 rounds"
+}
+
+# a clock branch of its own: for each span in turn the sinks are split into parts within it, and each part gets a
+# buffer at its centre, fed from the part above
+proc build_clock_branch {net sinks spans buffer} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set master [[ord::get_db] findMaster $buffer]
+    if {![llength $spans]} {
+        foreach sink $sinks {
+            $sink connect $net
+        }
+        return
+    }
+    set located {}
+    foreach sink $sinks {
+        set box [[$sink getInst] getBBox]
+        lappend located [list $sink [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    set index 0
+    foreach part [split_sinks $located [expr {round([lindex $spans 0] * $dbu)}]] {
+        set sum_x 0
+        set sum_y 0
+        foreach entry $part {
+            incr sum_x [lindex $entry 1]
+            incr sum_y [lindex $entry 2]
+        }
+        set name "[$net getName]_$index"
+        set driver [odb::dbInst_create $block $master "${name}_buffer"]
+        set part_net [odb::dbNet_create $block $name]
+        $part_net setSigType CLOCK
+        [$driver findITerm A] connect $net
+        [$driver findITerm Y] connect $part_net
+        $driver setLocation [expr {round($sum_x / double([llength $part]) - [$master getWidth] / 2.0)}] \
+            [expr {round($sum_y / double([llength $part]) - [$master getHeight] / 2.0)}]
+        $driver setPlacementStatus PLACED
+        build_clock_branch $part_net [lmap entry $part {lindex $entry 0}] [lrange $spans 1 end] $buffer
+        incr index
+    }
 }

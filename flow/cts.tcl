@@ -18,36 +18,101 @@ foreach inst [$block getInsts] {
     $iterm disconnect
 }
 
-# register tree
-# slvt buffers, because with lvt ones the slowest gated branch reached 427 ps at ss and the rest were padded to it
+# clock gates at their registers
+# release 1.0 kept one gate per enable, so the tree builder built up to six levels behind each gate (1,036 port
+# registers behind u_input's) and balanced every other branch to the deepest with five delay buffers at the root, which
+# took the insertion to 365 ps at ss. each copy now drives at most 20 registers within 25 um, so the gates are sinks of
+# a tree of their own beside the register tree, one gate delay short of it, and no branch needs padding.
+clone_clock_gates 25 20 ICGx4_ASAP7_75t_L
+
+# clk port buffer
+# the port's own driver took 34 ps on the 80 um wire from the pin to the tree's root, so a strong buffer at the pin
+# drives that wire
+set clock_pin [lindex [[$block findBTerm clk] getBPins] 0]
+set pin_box [$clock_pin getBBox]
+insert_buffer -buffer_cell BUFx24_ASAP7_75t_SL -net [get_nets clk] -buffer_name clk_port_buffer -net_name clk_trunk
+# insert_buffer appends a number to the names it is given, and places the buffer at its loads' centre
+set port_buffer [$block findInst [get_full_name [get_cells clk_port_buffer*]]]
+set trunk [[$port_buffer findITerm Y] getNet]
+[[$block findBTerm clk] getNet] setSigType CLOCK
+$port_buffer setLocation [expr {[$pin_box xMin] - [[$port_buffer getMaster] getWidth] / 2}] [expr {[[$block getCoreArea] yMin] + [[$port_buffer getMaster] getHeight]}]
+# firm while the tree is built, because the tree builder moves a clock net's driver to its loads' centre
+$port_buffer setPlacementStatus FIRM
+
+# the candidate registers' gates leave the clock net until the register tree exists and then get a tree of their own
+# from the pin, delayed to a little ahead of the mean arrival that the input budgets count from
+set gate_clocks {}
+foreach inst [$block getInsts] {
+    if {![string match u_input.u_port_gate.u_cell* [$inst getName]]} continue
+    set iterm [$inst findITerm CLK]
+    lappend gate_clocks $iterm
+    $iterm disconnect
+}
+
+# trees of clk and hclk
+# slvt buffers, because with lvt ones the slowest gated branch reached 427 ps at ss
 # leaf clusters of at most 30 um, because a 38 um leaf of the left path's state flops reached 123 ps of slew at tt
+# only the two clock nets are named, so the gates' own nets get no tree behind them
+# the gates are clustered as the registers are, since the default groups of four up to 168 um apart gave their leaf
+# buffers 64 ps
 clock_tree_synthesis \
+    -clk_nets [list [$trunk getName] hclk] \
     -root_buf BUFx16f_ASAP7_75t_SL \
     -buf_list {BUFx12f_ASAP7_75t_SL} \
     -sink_clustering_enable \
     -sink_clustering_max_diameter 30 \
-    -balance_levels \
+    -macro_clustering_size 8 \
+    -macro_clustering_max_diameter 30 \
     -apply_ndr none \
     -repair_clock_nets
+
+# candidate registers
+# their hold checks count from the mean arrival with no clock path shared, so 5% derate on both clocks, the
+# uncertainty and the hold time left about 68 ps to cover at ff with the registers at the mean (release 1.0, two
+# HB4xp67 on every candidate input). their gates get a tree of their own from the pin, which is then delayed until
+# the registers stand about 20 ps ahead of the mean at ff, where hold is shortest, inside sign-off's 5% of the period
+# at every corner.
+set gate_root_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+set gate_root [odb::dbInst_create $block $gate_root_master clk_port_gate_root]
+set gate_net [odb::dbNet_create $block clk_port_gates]
+$gate_net setSigType CLOCK
+# fed from the trunk, since on the port's own net its wire slowed every other branch by about 25 ps
+[$gate_root findITerm A] connect $trunk
+[$gate_root findITerm Y] connect $gate_net
+set sum_x 0
+set sum_y 0
+foreach iterm $gate_clocks {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+}
+$gate_root setLocation [expr {$sum_x / [llength $gate_clocks]}] [expr {$sum_y / [llength $gate_clocks]}]
+$gate_root setPlacementStatus PLACED
+# a second tree builder run in one session stops in its characterization (CTS-0065), so this small tree is built
+# here, with its root at the gates' centre and three levels of buffers, one for each part of the gates within 120,
+# 60 and 30 um
+build_clock_branch $gate_net $gate_clocks {120 60 30} BUFx12f_ASAP7_75t_SL
+$port_buffer setPlacementStatus PLACED
+
 set_wire_estimates
 estimate_parasitics -placement
 puts [report_clock_pin_slew " as built"]
 puts [report_clock_leaf_reach " as built"]
 split_clock_leaves 20
+split_clock_branches 45
 estimate_parasitics -placement
-puts [report_clock_pin_slew " with split leaves"]
-puts [report_clock_leaf_reach " with split leaves"]
+puts [report_clock_pin_slew " with split leaves and branches"]
+puts [report_clock_leaf_reach " with split leaves and branches"]
 
-# srams join the nearest leaf of their own clock's ungated tree
-foreach entry $macro_clocks {
-    lassign $entry iterm root_name
-    set leaf [nearest_clock_leaf [$block findNet $root_name] [$iterm getBBox]]
-    $iterm connect $leaf
-    puts "cts: [[$iterm getInst] getName]/clk on [$leaf getName]"
-}
+# srams
+# each sram gets a buffer of its own, fed two levels above its nearest leaf of the ungated tree, because its clock pin
+# on a register leaf slowed that leaf (69 ps of slew at tt in run 10), and a macro clocked a little ahead of its
+# registers gains setup on its read data, which feeds the path update, and hold at its inputs
+attach_macro_clocks $macro_clocks 2 BUFx12f_ASAP7_75t_SL
 
 # port registers at the mean arrival
-# the port budgets count from the mean arrival, and sign-off holds the port registers to 30 ps of it at every corner.
+# the port budgets count from the mean arrival, and sign-off holds the port registers to 5% of the period from it at
+# every corner.
 # the constraints with the tree's reference pin can be read only once in a session, so the clocks are measured before that.
 set ::clock_tree_built 1
 estimate_parasitics -placement
@@ -58,7 +123,8 @@ set hclk_outputs {hrdata[*] hreadyout hresp irq}
 puts [report_port_registers clk $clk_inputs $clk_outputs " before balancing"]
 puts [report_port_registers hclk $hclk_inputs $hclk_outputs " before balancing"]
 write_db $out/tree.odb
-balance_port_registers clk $clk_inputs $clk_outputs 8 BUFx6f_ASAP7_75t_L
+delay_gate_branch clk_port_gates clk_port_gates_*_*_* {cand_valid cand_data[*]} -20 BUFx12f_ASAP7_75t_SL
+balance_port_registers clk {flow_ready} $clk_outputs 8 BUFx6f_ASAP7_75t_L
 balance_port_registers hclk $hclk_inputs $hclk_outputs 8 BUFx6f_ASAP7_75t_L
 detailed_placement
 
@@ -68,15 +134,21 @@ set_wire_estimates
 estimate_parasitics -placement
 report_summary $out/timing_before_repair.txt
 report_clock_tree $out/clock_tree.txt
+report_clock_branches $out/clock_branches_before_repair.txt
 
 # repair at both corners
 detailed_placement
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10
-# the delay cells are freed for hold, where plain buffers took over 15,000 cells
-unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-repair_timing -hold -hold_margin 10 -allow_setup_violations
+repair_timing -setup -setup_margin 20 -repair_tns 100 -max_passes 10
+# the two smallest delay cells are freed for hold, where plain buffers took over 15,000 cells. the resizer takes the
+# longest cell that it may use, so with all four it put an HB4xp67 on deficits of a few picoseconds (release 1.0: 4,792
+# of its 4,839 hold cells). hold repair may not cost setup, so a shared stem stays free of delay cells that only one of
+# its endpoints needs.
+# the margin covers only the loss to global route, whose repair holds its own; a larger one here put in delay cells
+# that later repairs no longer needed
+unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L}
+repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement -verbose
 
@@ -87,6 +159,7 @@ report_summary $out/timing_func.txt
 puts [report_port_registers clk $clk_inputs $clk_outputs " after repair"]
 puts [report_port_registers hclk $hclk_inputs $hclk_outputs " after repair"]
 puts [report_clock_pin_slew " after repair"]
+report_clock_branches $out/clock_branches.txt
 report_checks -path_delay max -corner ss -group_path_count 5 -format end > $out/worst_paths.txt
 report_checks -path_delay max -corner ss -fields {slew cap} -digits 1 >> $out/worst_paths.txt
 report_checks -path_delay min -corner ff -digits 1 >> $out/worst_paths.txt

@@ -14,7 +14,7 @@ report_summary $out/timing_shift_before_repair.txt
 # shift paths
 # in test mode rst_n bypasses the synchronizer and reaches every core flop within its 1 ns bound, so setup is repaired here too
 repair_timing -setup -setup_margin 0 -max_passes 5
-unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L}
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose

@@ -106,7 +106,6 @@ if {$mode eq "func"} {
 # 0.3 ps at cand_data[513] got an HB4 (+34 ps of hold at ff, 90 ps of setup at ss, which then missed by 12 ps; run 12)
 unset_dont_use {HB1xp67_ASAP7_75t_L}
 # no buffer removal on a routed database; that move also crashed the resizer here (signal 11 in stitchTrees)
-# a few ps of margin against the difference between this extraction and sign-off's own, which left +6.8 ps setup and +0.2 ps hold
 # slew and capacitance with the extracted parasitics, which read long nets about 1.4 times the global route's wire
 # capacitance (run 11: nine pins in u_select at 0.381 ns against 0.32 on a 107 um net that global route put at 0.269)
 if {$mode eq "func"} {
@@ -115,8 +114,11 @@ if {$mode eq "func"} {
 # sizing and threshold swaps only: rebuffering on a repaired database stopped on a net whose global route reached one
 # of its two pins (RSZ-0074, run 11's recheck), and on the first pass sizing alone met its estimate
 # pin swaps are left out too, since they change a routed cell's connections in place
-repair_timing -setup -setup_margin 5 -max_passes 5 -skip_buffer_removal -skip_buffering -skip_gate_cloning -skip_pin_swap
-repair_timing -hold -hold_margin 5 -allow_setup_violations
+# margins by pass follow the plan's repair margins
+set margins [dict create func {30 8} shift {5 10} recheck {25 6}]
+lassign [dict get $margins $pass] setup_margin hold_margin
+repair_timing -setup -setup_margin $setup_margin -max_passes 5 -skip_buffer_removal -skip_buffering -skip_gate_cloning -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 
 # a resized cell can grow into its neighbours, so it is unlocked and legalized with the new ones; a threshold swap
 # keeps its place

@@ -44,14 +44,14 @@ if {[congested_gcells $out/congestion.rpt]} {
 # routed wires move slack by tens of picoseconds from the placement estimate, and the rerouted repairs move it again, so two rounds are run
 estimate_parasitics -global_routing
 report_summary $out/timing_before_repair.txt
-unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L}
 foreach round {1 2} {
     global_route -start_incremental
     # extraction reads long nets' wire capacitance about 1.4 times this estimate (run 11: 27.1 against 19.3 fF on a
     # 107 um net whose loads then saw 0.381 ns against 0.32), so slew keeps 30% in hand here
     repair_design -slew_margin 30 -cap_margin 10
-    repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 5
-    repair_timing -hold -hold_margin 5 -allow_setup_violations
+    repair_timing -setup -setup_margin 40 -repair_tns 100 -max_passes 5
+    repair_timing -hold -hold_margin 10
     detailed_placement
     check_placement -verbose
     global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion_repair$round.rpt

@@ -53,7 +53,8 @@ unset_case_analysis $test_inputs
 repair_design -slew_margin 10 -cap_margin 10
 report_electrical $out/electrical.txt "func, test inputs free"
 set_case_analysis 0 $test_inputs
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10
+# setup margins by stage follow the plan's repair margins
+repair_timing -setup -setup_margin 20 -repair_tns 100 -max_passes 10
 # hold is left to the clock tree stage, since against ideal clocks it only pads paths that the tree changes anyway
 detailed_placement
 check_placement -verbose
