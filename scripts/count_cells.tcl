@@ -21,6 +21,7 @@ set tool_kinds {
     port_buffer   {^(input|output)_}
     clock_tree    {^(clkbuf_|clkload[0-9]+$|delaybuf_)}
     clock_tree    {^clk_port_buffer[0-9]*$}
+    clock_tree    {^clk_port_gate}
     clock_tree    {_clock_buffer$}
     clock_balance {^port_balance_}
     hold          {^hold[0-9]+$}
