@@ -139,7 +139,13 @@ report_clock_branches $out/clock_branches_before_repair.txt
 # repair at both corners
 detailed_placement
 estimate_parasitics -placement
+# the test inputs' case analysis is lifted for repair_design, since held at 0 they show it no transition, and the gate
+# copies put about 600 SE pins on scan_en after placement had buffered it (run 14: 505 pins at up to 1.58 ns)
+set test_inputs [get_ports {test_mode scan_en scan_in[*]}]
+unset_case_analysis $test_inputs
 repair_design -slew_margin 10 -cap_margin 10
+report_electrical $out/electrical.txt "func, test inputs free"
+set_case_analysis 0 $test_inputs
 repair_timing -setup -setup_margin 20 -repair_tns 100 -max_passes 10
 # the two smallest delay cells are freed for hold, where plain buffers took over 15,000 cells. the resizer takes the
 # longest cell that it may use, so with all four it put an HB4xp67 on deficits of a few picoseconds (release 1.0: 4,792
