@@ -2,7 +2,7 @@
 
 Chondrite-OFE is the epipolar optical-flow engine of an automotive camera SoC. It takes one pixel per cycle from the gather unit on a 900-bit valid/ready bus, computes the Hamming costs of 24 candidates along the pixel's epipolar line, aggregates them semi-globally along three paths (left, upper and upper-right), picks the best candidate with a subpixel fit, converts it to a flow vector, and falls back to the best local match where the result is not unique. Four camera streams interleave cycle by cycle. A 32-bit AHB-Lite slave on the 400 MHz fabric clock holds the per-stream penalties and thresholds. The block `chondrite_ofe` is closed flat on ASAP7 with M8 and M9 removed, at 1.0 GHz at SS (0.63 V, 100 C), with eight SRAM macros at `NUM_PATHS` = 3.
 
-<img src="runs/13_routed.png" width="420" alt="routed chondrite_ofe of release 1.0, one colour a unit, macros grey">
+<img src="runs/13_routed.png" width="420" alt="routed chondrite_ofe of release 1.0, one colour a unit, macros grey, with a legend">
 
 **Release 1.0 is signed off.** The release run (run 13, `runs/13_release.rst`) built every stage from a clean checkout of commit 630f44b with `build/` empty, and `signoff run signoff/chondrite_ofe.toml --release` ended **SIGNOFF PASS** (29 checks passed; frozen, antenna, rebuilt, levels and faults have nothing to judge) with `signoff/pending` empty, after a record run that wrote `runs/signoff.csv`. Every own script passed. The release commit is c5ff7da, which differs from 630f44b only in `scripts/signoff.sh` (the record and release runs apart) and in documents and records.
 
@@ -16,46 +16,56 @@ A release's commit is named in the commit that follows it, and every release sta
 
 ## RTL freeze
 
-The RTL is frozen at commit 3fe9777 (`rtl/`, `tb/`, `model/` and `design.json` are unchanged since). The outline was fixed from it at 50% starting utilization (cells, taps and macros over the core, 3:2): core 232.470 x 154.980 um, die 236.790 x 159.300 um, 37,720.6 um2.
+Release 1.0's RTL is that of commit 3fe9777. The outline was fixed from it at 50% starting utilization (cells, taps and macros over the core, 3:2): core 232.470 x 154.980 um, die 236.790 x 159.300 um, 37,720.6 um2. Release 1.1 changes only the path units (commit dbe3eb6), which register the first loop stage's controls in copies so that no register drives the whole 192-bit select, behind the same ports and behaviour, checked by the locked testbench in `tb/`. Its netlist is 1.8% larger and fits the frozen outline.
+
+## Release 1.1 in progress
+
+Release 1.1 recovers hold cells, clock insertion and setup margin behind the same ports and function. Run 14 (`runs/14_clock_tree.rst`, flow of commit 450cfe5, RTL of dbe3eb6) built every stage in the working build and ran `make signoff RECORD=1`: **SIGNOFF FAIL**, with 27 checks passed and one failed (electrical: 505 SE pins of the clock-gate copies over Liberty's 0.32 ns slew, worst 1.58 ns). The copies joined `scan_en` after placement had buffered it, and the clock-tree stage repaired with `scan_en` held at 0. The clock-tree stage now repairs with the test inputs free, which left no slew violation at that stage, but that change has not been routed or signed off yet, so the item stands in `signoff/pending` and `runs/signoff.csv` still holds release 1.0's record. Release 1.1 is not signed off.
 
 ## Targets and results
 
-Every figure is from run 13, the release run, on commit 630f44b (release commit c5ff7da for the documents).
+Release 1.0's figures are from run 13, its release run, on commit 630f44b (release commit c5ff7da). Run 14's are from its sign-off run and own scripts and are not a release.
 
-| target | limit | result | run |
+| target | limit | release 1.0 (run 13) | run 14 |
 |---|---|---|---|
-| setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | func +5.2 ps, shift +76.8 ps; TNS 0 (TT func +106.2, FF +149.4) | run 13, 630f44b |
-| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | func +14.6 / +12.7 / +5.1 ps, shift +4.2 / +5.5 / +3.9 ps; TNS 0 | run 13, 630f44b |
-| throughput, four streams | 1.0 pixel per cycle | 1.0 | run 13, 630f44b |
-| starting utilization | 50% | 49.8% | run 13, 630f44b |
-| die area (frozen outline) | 37,720 to 37,721 um2 | 37,720.6 um2 | run 13, 630f44b |
-| SLVT share | at most 32% of cells | 4.4% of 72,638 | run 13, 630f44b |
-| placed instances | about 77,000 (planned) | 72,638 cells and 8 macros (63,186 after synthesis; 4,839 hold cells, 1,622 clock tree, 1,078 port buffers, 1,928 repair) | run 13, 630f44b |
-| power straps on M6 and M7 | at most 25% of tracks | 17.2% on M6, 15.6% on M7 | run 13, 630f44b |
-| no shape on M8, M9 or their vias | none | none in the GDS; layer map and RC data pass the stack check | run 13, 630f44b |
-| static IR drop | 3% per rail | VDD 1.09% (7.63 mV), VSS 1.49% (10.46 mV); 87.1 mW at TT on the workload | run 13, 630f44b |
-| DRC, LVS, routing | clean | 0 router markers, DRC clean on the sampled windows, LVS by wire trace | run 13, 630f44b |
-| clock-pin slew at TT | at most 60 ps | 35.2 ps | run 13, 630f44b |
-| port registers against the mean arrival | 5% of the period | clk 34.1 ps (limit 50), hclk 6.8 ps (limit 125) | run 13, 630f44b |
-| slew, capacitance, fanout | Liberty's | none over | run 13, 630f44b |
-| clock tree (own targets) | insertion <= 400 ps, skew <= 100 ps at SS | clk 365.2 ps and 63.3 ps, hclk 154.9 ps and 16.2 ps | run 13, 630f44b |
-| scan | 16 chains, full scan | 16 chains of 747, 748 and 364 flops, 1,414 bits shifted through | run 13, 630f44b |
-| coverage and mutants | sign-off's | 100% lines, 98.9% branches, mutants 100% | run 13, 630f44b |
-| full sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars | run 13, 630f44b |
+| setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 (job target +20 ps) | func +5.2 ps, shift +76.8 ps; TT func +106.2, FF +149.4 | func +58.2 ps, shift +221.9 ps; TT func +113.9, FF +144.9; TNS 0 |
+| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 (job target +5 ps) | func +14.6 / +12.7 / +5.1 ps, shift +4.2 / +5.5 / +3.9 ps | func +18.4 / +13.7 / +9.3 ps, shift +6.6 / +13.5 / +8.3 ps |
+| hold cells (job targets) | at most 3,200, half of release 1.0's area, one per input | 4,839, 491.9 um2 (4,792 HB4xp67): input port 1,831, SRAM input 542, scan SI 1,059, register to register 1,407 | 4,571, 324.2 um2 (3,949 HB2xp67, 622 HB1xp67): input port 1,652, SRAM input 4, scan SI 1,522, register to register 1,393; up to 3 on one input |
+| clock tree at SS (job targets) | clk insertion <= 280 ps, skew <= 60 ps | clk 302.0 to 365.2 ps (skew 63.3), hclk 138.7 to 154.9 ps | clk 198.3 to 262.2 ps (skew 63.9), hclk 99.1 to 116.9 ps |
+| clock-tree cells | | 1,622 (1,599 tree, 23 balancing) and 41 clock gates | 706 tree and 640 clock gates (196.0 um2) |
+| placed instances, cell area | about 77,000 (planned) | 72,638 cells, 10,756.0 um2 (63,186 after synthesis) | 73,133 cells, 10,700.4 um2 (64,309 after synthesis) |
+| power at TT on the workload | | 87.1 mW (clock 11.6 mW) | 86.3 mW (clock 11.1 mW) |
+| static IR drop | 3% per rail | VDD 1.09% (7.63 mV), VSS 1.49% (10.46 mV) | worst rail 1.53% (10.74 mV) |
+| throughput, four streams | 1.0 pixel per cycle | 1.0 | 1.0 |
+| starting utilization | 50% | 49.8% | 50.3% |
+| die area (frozen outline) | 37,720 to 37,721 um2 | 37,720.6 um2 | 37,720.6 um2 |
+| SLVT share | at most 32% of cells | 4.4% of 72,638 | 2.4% of 73,133 |
+| power straps on M6 and M7 | at most 25% of tracks | 17.2% on M6, 15.6% on M7 | 17.2% on M6, 15.6% on M7 |
+| no shape on M8, M9 or their vias | none | none in the GDS; layer map and RC data pass the stack check | none in the GDS |
+| DRC, LVS, routing | clean | 0 router markers, DRC clean on the sampled windows, LVS by wire trace | 0 router markers, DRC clean on the sampled windows, LVS by wire trace |
+| clock-pin slew at TT | at most 60 ps | 35.2 ps | 31.5 ps |
+| port registers against the mean arrival | 5% of the period | clk 34.1 ps (limit 50), hclk 6.8 ps (limit 125) | 35.4 ps, worst of both clocks (sign-off's port_skew) |
+| slew, capacitance, fanout | Liberty's | none over | 505 SE pins over the slew limit (open) |
+| scan | 16 chains, full scan | 16 chains of 747, 748 and 364 flops, 1,414 bits shifted through | 16 chains, 1,433 bits shifted through |
+| coverage and mutants | sign-off's | 100% lines, 98.9% branches, mutants 100% | 100% lines, 98.9% branches, mutants 100% |
+| full sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars | SIGNOFF FAIL (electrical) |
 
 ## Closed and open
 
-Closed in this release: the three-path floorplan of the plan (macros in their columns, each upper path's cells 99.9% inside its sandwich, output queue within 31.4 um of the flow pins), clock-pin slew, slew at scan inputs and in the selection unit, setup at SS, the reduced layer map, cell growth by stage, and the hand-off views with their own check.
+Closed in release 1.0: the three-path floorplan of the plan (macros in their columns, each upper path's cells 99.9% inside its sandwich, output queue within 31.4 um of the flow pins), clock-pin slew, slew at scan inputs and in the selection unit, setup at SS, the reduced layer map, cell growth by stage, and the hand-off views with their own check.
 
-Open, none of them a sign-off item:
+Reached by run 14 for release 1.1, not yet signed off: setup +58.2 ps at SS (target +20), hold at least +6.6 ps in both modes at every corner (target +5), clk insertion 262.2 ps (target 280), SRAM-input hold cells 542 to 4, and the worst path's select fan-out (a select copy drives 32 pins against 385).
 
-- The margins are small: setup +5.2 ps and hold +3.9 ps at sign-off. The repair stage's estimate reads a few picoseconds optimistic for the cells that it adds (run 13: +5.6 ps estimated, -1.5 ps routed), which its last pass takes up.
-- The clk tree's 365 ps insertion was read but not shortened: about 100 ps of it is five delay buffers at the root of the register tree, which the tree builder adds ahead of the ungated registers (read on run 11's worst path).
+Open:
+
+- Sign-off item, in `signoff/pending`: 505 SE pins of the clock-gate copies over the slew limit (run 14). The fix is in the clock-tree stage and is not yet routed.
+- clk skew 63.9 ps at SS against the target of 60 (run 14, `make check-clock-tree` fails, listed in `signoff/pending`). The candidate registers' own branch spreads over 43 ps, because its far ends sit 110 um from its root, and the earliest of them stand 39 ps ahead of the mean.
+- Hold cells 4,571 and 324.2 um2 against at most 3,200 and 246 um2, and up to three on one input against one (run 14). The far parts of the candidate branch stand up to 5 ps behind the mean at FF and take two `HB2xp67` per input, the clock-tree stage's shift pass repairs hold to 10 ps where its functional pass stops at 5 (1,127 cells), and scan SI cells rose from 1,059 to 1,522.
+- The views check's self-test no longer finds its break at `cand_data[899]`, whose model margin is now 7.5 ps, inside the check's tolerance (run 14, listed in `signoff/pending`); the views check itself passed.
 - DRC is judged on the 77 of 384 windows that sign-off samples; LVS is a wire trace without device extraction; the SRAMs are black boxes with typical-only timing and stated power.
-- Hold cells dominate what the flow adds (4,839 of 9,452): 1,831 of them stand on input-port paths, about two `HB4xp67` on each of the 976 inputs, put there by the clock-tree stage's hold repair, which takes the longest delay cell even for a small deficit (counted on run 13's final database). The repair stage no longer does this; the clock-tree stage is unchanged.
-- Placed cells are 72,638 against the plan's 77,000 and the requirements' estimate of 50,000; nothing was padded or cut.
+- Placed cells are 73,133 in run 14 against the plan's 77,000 and the requirements' estimate of 50,000; nothing was padded or cut.
 
-Runs are recorded in `runs/`, with a table in `runs/index.rst`. Open sign-off items would stand in `signoff/pending`, which is empty.
+Runs are recorded in `runs/`, with a table in `runs/index.rst`. Open sign-off items stand in `signoff/pending`.
 
 ## Tools
 
