@@ -235,7 +235,11 @@ check-views: $(VIEWS)/done
 	exit $$failed
 
 # the check must reject an abstract without flow_ready, a shift.sdc that names scan_in[16] and models without their input margin, each by its own rule
-MARGIN_PORTS := cand_valid "cand_data[0]" "cand_data[450]" "cand_data[899]" flow_ready hresetn
+# the compared inputs (the check's budget list) whose setup margin in the ss model exceeds 24 ps: with the check's
+# window of -5 to +19 ps on an input, a model without that margin must fail there whatever its nominal difference. the
+# list follows the build (run 14: cand_data[899] had 7.5 ps and was missed), and an empty one fails the self-test.
+MARGIN_COMPARED := cand_valid cand_data[0] cand_data[450] cand_data[899] flow_ready hresetn hsel hwdata[0]
+MARGIN_LIMIT_PS := 24
 
 check-views-selftest: $(VIEWS)/done
 	@rm -rf $(BUILD)/selftest/views $(BUILD)/selftest/check_views $(BUILD)/selftest/views_nominal $(BUILD)/selftest/check_views_nominal
@@ -254,7 +258,11 @@ check-views-selftest: $(VIEWS)/done
 	@if $(VIEW_CHECK_ENV) VIEWS_DIR=$(BUILD)/selftest/views_nominal CHECK_DIR=$(BUILD)/selftest/check_views_nominal VIEW_CHECK=abstract \
 	  $(OPENROAD) scripts/check_views.tcl > $(BUILD)/selftest/check_views_margin.log 2>&1; then \
 	  echo "check-views-selftest: the model without its input margin passed"; exit 1; fi
-	@for port in $(MARGIN_PORTS); do \
+	@ports=`awk -v limit=$(MARGIN_LIMIT_PS) -v compared="$(MARGIN_COMPARED)" 'BEGIN { n = split(compared, list, " "); for (i = 1; i <= n; i++) wanted[list[i]] = 1 } \
+	  NR > 1 && ($$1 in wanted) && $$2 > limit { print $$1 }' $(VIEWS)/ocv_margin_ss.txt`; \
+	if [ -z "$$ports" ]; then echo "check-views-selftest: no compared input has a setup margin over $(MARGIN_LIMIT_PS) ps in the ss model"; exit 1; fi; \
+	echo "check-views-selftest: inputs whose margin exceeds the window: $$ports"; \
+	for port in $$ports; do \
 	  grep -F "check_views: FAIL timing: $$port differs from sign-off" $(BUILD)/selftest/check_views_margin.log || { tail -5 $(BUILD)/selftest/check_views_margin.log; \
 	  echo "check-views-selftest: no timing failure at $$port without the margin"; exit 1; }; \
 	done

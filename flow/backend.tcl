@@ -492,13 +492,16 @@ proc report_clock_branches {path} {
 # the register tree's last upper level drives up to 20 leaf drivers spread over 40 um or more, so at the far side of the
 # tree the wire to the leaf drivers took 30 to 50 ps. each upper buffer whose loads span more than span_um is cloned
 # on the same input net for each part of its loads, at the part's centre.
-proc split_clock_branches {span_um {count 0}} {
+# the gates' tree on the trunk (clkbuf_*_clk_trunk*, without _regs) is split too: in run 14 one of its last upper
+# buffers fed eight leaf buffers over a long star, and the path units' SRAM capture registers behind them were the
+# latest sinks of clk (285 ps at ss after the tree against a mean of 260).
+proc split_clock_branches {span_um {count 0} {reach 1.0} {pattern clkbuf_*_clk_trunk*}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set span [expr {round($span_um * $dbu)}]
     set drivers {}
     foreach inst [$block getInsts] {
-        if {[string match clkbuf_*_regs* [$inst getName]] && ![string match clkbuf_leaf_* [$inst getName]]} {
+        if {[string match $pattern [$inst getName]] && ![string match clkbuf_leaf_* [$inst getName]]} {
             lappend drivers $inst
         }
     }
@@ -512,6 +515,9 @@ proc split_clock_branches {span_um {count 0}} {
         foreach iterm [$net getITerms] {
             if {$iterm eq $output} continue
             set load [$iterm getInst]
+            # the tree builder's dummy loads stay on the buffer (run 14: one beside eight leaf buffers kept their
+            # driver from being split, and the capture registers of u_path_ur's wide banks behind it were the latest)
+            if {[string match clkload* [$load getName]]} continue
             if {[is_register $load] || [[$load getMaster] isBlock]} {
                 incr registers
                 continue
@@ -528,6 +534,7 @@ proc split_clock_branches {span_um {count 0}} {
         set parts [split_sinks $loads $span $count]
         if {[llength $parts] < 2} continue
         set master [$inst getMaster]
+        lassign [$inst getLocation] from_x from_y
         set index 0
         foreach part $parts {
             set sum_x 0
@@ -536,8 +543,11 @@ proc split_clock_branches {span_um {count 0}} {
                 incr sum_x [lindex $load 1]
                 incr sum_y [lindex $load 2]
             }
-            set x [expr {round($sum_x / double([llength $part]) - [$master getWidth] / 2.0)}]
-            set y [expr {round($sum_y / double([llength $part]) - [$master getHeight] / 2.0)}]
+            set to_x [expr {$sum_x / double([llength $part]) - [$master getWidth] / 2.0}]
+            set to_y [expr {$sum_y / double([llength $part]) - [$master getHeight] / 2.0}]
+            # reach below 1 stops the copy short of its part's centre, on the way from the buffer's old place
+            set x [expr {round($from_x + $reach * ($to_x - $from_x))}]
+            set y [expr {round($from_y + $reach * ($to_y - $from_y))}]
             if {$index == 0} {
                 set driver $inst
             } else {
@@ -695,4 +705,120 @@ proc build_clock_branch {net sinks spans buffer} {
         build_clock_branch $part_net [lmap entry $part {lindex $entry 0}] [lrange $spans 1 end] $buffer
         incr index
     }
+}
+
+# a clock branch of equal depth: the sinks are halved across their longer side at each level, and each half gets a
+# buffer at its centre, fed from the level above, so every sink sees the same number of buffers and each buffer drives
+# two short wires. the nets are named after net with one digit for each level.
+proc build_clock_htree {net sinks depth buffer} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $buffer]
+    if {$depth == 0} {
+        foreach sink $sinks {
+            $sink connect $net
+        }
+        return
+    }
+    set located {}
+    foreach sink $sinks {
+        set box [[$sink getInst] getBBox]
+        lappend located [list $sink [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    if {[llength $located] < 2} {
+        set parts [list $located]
+    } else {
+        set xs [lsort -integer [lmap entry $located {lindex $entry 1}]]
+        set ys [lsort -integer [lmap entry $located {lindex $entry 2}]]
+        set index [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+        set sorted [lsort -integer -index $index $located]
+        set half [expr {[llength $sorted] / 2}]
+        set parts [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+    }
+    set index 0
+    foreach part $parts {
+        set sum_x 0
+        set sum_y 0
+        foreach entry $part {
+            incr sum_x [lindex $entry 1]
+            incr sum_y [lindex $entry 2]
+        }
+        set name "[$net getName]_$index"
+        set driver [odb::dbInst_create $block $master "${name}_buffer"]
+        set part_net [odb::dbNet_create $block $name]
+        $part_net setSigType CLOCK
+        [$driver findITerm A] connect $net
+        [$driver findITerm Y] connect $part_net
+        $driver setLocation [expr {round($sum_x / double([llength $part]) - [$master getWidth] / 2.0)}] \
+            [expr {round($sum_y / double([llength $part]) - [$master getHeight] / 2.0)}]
+        $driver setPlacementStatus PLACED
+        build_clock_htree $part_net [lmap entry $part {lindex $entry 0}] [expr {$depth - 1}] $buffer
+        incr index
+    }
+}
+
+# a chain of depth buffers from (x, y) to the sinks' centre, for sinks that stand away from a branch's other sinks:
+# as many buffers as the branch's other sinks see, spaced evenly along the way, the last at the sinks' centre
+proc build_clock_chain {net sinks depth buffer name x y} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $buffer]
+    set sum_x 0
+    set sum_y 0
+    foreach sink $sinks {
+        set box [[$sink getInst] getBBox]
+        incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set end_x [expr {$sum_x / double([llength $sinks])}]
+    set end_y [expr {$sum_y / double([llength $sinks])}]
+    set source $net
+    for {set level 1} {$level <= $depth} {incr level} {
+        set fraction [expr {$depth > 1 ? ($level - 1) / double($depth - 1) : 1.0}]
+        set driver [odb::dbInst_create $block $master "${name}_${level}_buffer"]
+        set level_net [odb::dbNet_create $block "${name}_${level}"]
+        $level_net setSigType CLOCK
+        [$driver findITerm A] connect $source
+        [$driver findITerm Y] connect $level_net
+        $driver setLocation [expr {round($x + $fraction * ($end_x - $x) - [$master getWidth] / 2.0)}] \
+            [expr {round($y + $fraction * ($end_y - $y) - [$master getHeight] / 2.0)}]
+        $driver setPlacementStatus PLACED
+        set source $level_net
+    }
+    foreach sink $sinks {
+        $sink connect $source
+    }
+}
+
+# sinks of a strip: those within reach_um of the median across the strip's thin side, and the others
+proc strip_sinks {sinks reach_um} {
+    set block [ord::get_db_block]
+    set reach [expr {round($reach_um * [$block getDbUnitsPerMicron])}]
+    set xs {}
+    set ys {}
+    foreach sink $sinks {
+        set box [[$sink getInst] getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set quartile [expr {[llength $sinks] / 4}]
+    set sorted_x [lsort -integer $xs]
+    set sorted_y [lsort -integer $ys]
+    set spread_x [expr {[lindex $sorted_x end-$quartile] - [lindex $sorted_x $quartile]}]
+    set spread_y [expr {[lindex $sorted_y end-$quartile] - [lindex $sorted_y $quartile]}]
+    if {$spread_y <= $spread_x} {
+        set across $ys
+        set median [lindex $sorted_y [expr {[llength $sinks] / 2}]]
+    } else {
+        set across $xs
+        set median [lindex $sorted_x [expr {[llength $sinks] / 2}]]
+    }
+    set near {}
+    set far {}
+    foreach sink $sinks value $across {
+        if {abs($value - $median) <= $reach} {
+            lappend near $sink
+        } else {
+            lappend far $sink
+        }
+    }
+    return [list $near $far]
 }

@@ -69,9 +69,10 @@ clock_tree_synthesis \
 # candidate registers
 # their hold checks count from the mean arrival with no clock path shared, so 5% derate on both clocks, the
 # uncertainty and the hold time left about 68 ps to cover at ff with the registers at the mean (release 1.0, two
-# HB4xp67 on every candidate input). their gates get a tree of their own from the pin, which is then delayed until
-# the registers stand about 20 ps ahead of the mean at ff, where hold is shortest, inside sign-off's 5% of the period
-# at every corner.
+# HB4xp67 on every candidate input). their gates get a tree of their own from the pin, which is then delayed, one
+# buffer at a time, until each part's registers stand at most 30 ps ahead of the mean at ff, where hold is shortest:
+# with one buffer's step of about 10 ps they end 20 to 30 ps ahead, and about 1.3 times that at ss, inside sign-off's
+# 5% of the period at every corner. run 14 aimed at 20 ps and ended 11 to 20 ps ahead.
 set gate_root_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 set gate_root [odb::dbInst_create $block $gate_root_master clk_port_gate_root]
 set gate_net [odb::dbNet_create $block clk_port_gates]
@@ -79,19 +80,41 @@ $gate_net setSigType CLOCK
 # fed from the trunk, since on the port's own net its wire slowed every other branch by about 25 ps
 [$gate_root findITerm A] connect $trunk
 [$gate_root findITerm Y] connect $gate_net
+# the gates stand in a strip along the candidate ports, with a few copies away from it (registers of the input unit
+# elsewhere). run 14 built this branch by span (120, 60 and 30 um) from a root at all the gates' centre: the root
+# drove nine parts over a star of 83 fF that reached the far copies, its part buffers took 39 to 79 ps at ff, and the
+# registers spread from 50 ps ahead of the mean to 6 after it, too late for the branch's delay to bring them to their
+# place. now the root stands at the strip's centre, the strip gets a tree of equal depth (four halvings, each buffer
+# driving two), and the copies away from it get chains of as many buffers.
+lassign [strip_sinks $gate_clocks 40] strip_clocks far_clocks
 set sum_x 0
 set sum_y 0
-foreach iterm $gate_clocks {
-    lassign [[$iterm getInst] getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
+foreach iterm $strip_clocks {
+    set box [[$iterm getInst] getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
 }
-$gate_root setLocation [expr {$sum_x / [llength $gate_clocks]}] [expr {$sum_y / [llength $gate_clocks]}]
+set root_x [expr {$sum_x / [llength $strip_clocks]}]
+set root_y [expr {$sum_y / [llength $strip_clocks]}]
+$gate_root setLocation [expr {$root_x - [$gate_root_master getWidth] / 2}] [expr {$root_y - [$gate_root_master getHeight] / 2}]
 $gate_root setPlacementStatus PLACED
-# a second tree builder run in one session stops in its characterization (CTS-0065), so this small tree is built
-# here, with its root at the gates' centre and three levels of buffers, one for each part of the gates within 120,
-# 60 and 30 um
-build_clock_branch $gate_net $gate_clocks {120 60 30} BUFx12f_ASAP7_75t_SL
+# a second tree builder run in one session stops in its characterization (CTS-0065), so this small tree is built here
+set branch_depth 4
+build_clock_htree $gate_net $strip_clocks $branch_depth BUFx12f_ASAP7_75t_SL
+set located {}
+foreach iterm $far_clocks {
+    set box [[$iterm getInst] getBBox]
+    lappend located [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set index 0
+if {[llength $located]} {
+    foreach part [split_sinks $located [expr {round(30 * [$block getDbUnitsPerMicron])}]] {
+        build_clock_chain $gate_net [lmap entry $part {lindex $entry 0}] $branch_depth BUFx12f_ASAP7_75t_SL \
+            clk_port_gates_far$index $root_x $root_y
+        incr index
+    }
+}
+puts "candidate branch: [llength $strip_clocks] gates in the strip on $branch_depth levels, [llength $far_clocks] away from it on $index chains"
 $port_buffer setPlacementStatus PLACED
 
 set_wire_estimates
@@ -99,7 +122,8 @@ estimate_parasitics -placement
 puts [report_clock_pin_slew " as built"]
 puts [report_clock_leaf_reach " as built"]
 split_clock_leaves 20
-split_clock_branches 45
+# the copies stop halfway to their parts, so that the wire to them and the wire from them share the distance
+split_clock_branches 45 0 0.5
 estimate_parasitics -placement
 puts [report_clock_pin_slew " with split leaves and branches"]
 puts [report_clock_leaf_reach " with split leaves and branches"]
@@ -123,14 +147,16 @@ set hclk_outputs {hrdata[*] hreadyout hresp irq}
 puts [report_port_registers clk $clk_inputs $clk_outputs " before balancing"]
 puts [report_port_registers hclk $hclk_inputs $hclk_outputs " before balancing"]
 write_db $out/tree.odb
-delay_gate_branch clk_port_gates clk_port_gates_*_*_* {cand_valid cand_data[*]} -20 BUFx12f_ASAP7_75t_SL
+delay_gate_branch clk_port_gates clk_port_gates_* {cand_valid cand_data[*]} -30 BUFx12f_ASAP7_75t_SL
 balance_port_registers clk {flow_ready} $clk_outputs 8 BUFx6f_ASAP7_75t_L
 balance_port_registers hclk $hclk_inputs $hclk_outputs 8 BUFx6f_ASAP7_75t_L
 detailed_placement
 
 # propagated clocks and port budgets from the built tree
-read_constraints func
+# parasitics before the constraints, because the port budgets' reference register is chosen as they are read
 set_wire_estimates
+estimate_parasitics -placement
+read_constraints func
 estimate_parasitics -placement
 report_summary $out/timing_before_repair.txt
 report_clock_tree $out/clock_tree.txt

@@ -4,7 +4,6 @@ set out $::env(STAGE_DIR)
 read_db $::env(GLOBAL_ROUTE_DB)
 set_repair_dont_use
 set ::clock_tree_built 1
-read_constraints func
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route \
@@ -40,6 +39,8 @@ write_spef $out/chondrite_ofe.spef
 foreach corner {ss ff} {
     read_spef -corner $corner $out/chondrite_ofe.spef
 }
+# after the parasitics, because the port budgets' reference register is chosen as the constraints are read
+read_constraints func
 report_summary $out/timing.txt
 report_checks -path_delay max -corner ss -group_path_count 5 -format end > $out/worst_paths.txt
 report_checks -path_delay min -corner ff -digits 1 >> $out/worst_paths.txt

@@ -185,43 +185,56 @@ global_connect
 
 # the router can stop on a pin of an untouched net that finds no access point among the routed wires
 # that net then loses its wires too and the route starts again
-set_routing_layers -signal M2-M7 -clock M4-M7
-for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $out/drc_$pass.rpt -droute_end_iter 64 -verbose 1} message]
-    set route_log [utl::teeStringEnd]
-    if {!$failed} break
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-    if {![llength $pins] || $attempt == 10} {
-        error "eco: detailed route stopped: $message"
-    }
-    foreach {match name} $pins {
-        set slash [string last / $name]
-        set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
-        if {$inst eq "NULL"} {
-            set inst [$block findInst [string map {\\ {}} [string range $name 0 [expr {$slash - 1}]]]]
+proc route_eco {block out pass} {
+    for {set attempt 1} {1} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $out/drc_$pass.rpt -droute_end_iter 64 -verbose 1} message]
+        set route_log [utl::teeStringEnd]
+        if {!$failed} break
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+        if {![llength $pins] || $attempt == 10} {
+            error "eco: detailed route stopped: $message"
         }
-        set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+        foreach {match name} $pins {
+            set slash [string last / $name]
+            set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+            if {$inst eq "NULL"} {
+                set inst [$block findInst [string map {\\ {}} [string range $name 0 [expr {$slash - 1}]]]]
+            }
+            set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            puts "eco: $name has no access point, net [$net getName] is routed again"
         }
-        puts "eco: $name has no access point, net [$net getName] is routed again"
     }
+    set violations 0
+    set channel [open $out/drc_$pass.rpt]
+    foreach line [split [read $channel] \n] {
+        if {[string match "violation type:*" $line]} {
+            incr violations
+        }
+    }
+    close $channel
+    return $violations
 }
+set_routing_layers -signal M2-M7 -clock M4-M7
+set violations [route_eco $block $out $pass]
 
 # violations left by the router
-set violations 0
-set channel [open $out/drc_$pass.rpt]
-foreach line [split [read $channel] \n] {
-    if {[string match "violation type:*" $line]} {
-        incr violations
-    }
+# run 14's functional pass ended with 519 markers, which only the next pass's route cleared: the router gets one more
+# run on the routed database, and a pass that still leaves markers stops the stage
+if {$violations} {
+    puts "eco: $pass, $violations router violations, routing again"
+    set violations [route_eco $block $out $pass]
 }
-close $channel
 set channel [open $out/drc_count_$pass.txt w]
 puts $channel "router violations $violations"
 close $channel
 puts "eco: $pass, $violations router violations"
+if {$violations} {
+    error "eco: $pass left $violations router violations"
+}
 
 # extraction drops the router's patches, so the database is written first
 write_db $out/chondrite_ofe_$pass.odb

@@ -4,8 +4,10 @@ set out $::env(STAGE_DIR)
 read_db $::env(CTS_DB)
 set_repair_dont_use
 set ::clock_tree_built 1
-read_constraints func
+# parasitics before the constraints, because the port budgets' reference register is chosen as they are read
 set_wire_estimates
+estimate_parasitics -placement
+read_constraints func
 
 proc congested_gcells {report} {
     set count 0
