@@ -67,6 +67,18 @@ proc report_clock_tree {path} {
     puts [exec cat $path]
 }
 
+# every register of a clock, by clock pin, with its offset from the mean arrival in ps at each corner
+proc register_offsets {clock} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    set offsets {}
+    dict for {pin corners} $pins {
+        dict for {corner time} $corners {
+            dict set offsets $pin $corner [expr {($time - [dict get $means $corner]) * 1e12}]
+        }
+    }
+    return $offsets
+}
+
 # registers on the paths of a clock's ports, by clock pin (the timer's object), with their offsets from the mean arrival in ps at each corner
 # the mean is the one that the port budgets count from (the constraints' at_mean_arrival), over every register of the clock.
 proc port_register_offsets {clock inputs outputs} {
@@ -591,16 +603,16 @@ proc attach_clock_gates {gate_clocks} {
     puts [format "attach_clock_gates: %d gates on %d nets above the leaves" [llength $gate_clocks] [dict size $levels]]
 }
 
-# delays a clock branch until the mean offset at ff of the input registers behind the gates of each of its lowest
+# delays a clock branch until the mean offset at ff of the registers behind the gates of each of its lowest
 # parts reaches target_ps: one buffer at a time at the branch's root while every part is early, then at the drivers
 # of the parts that still are.
-proc delay_gate_branch {root_name pattern inputs target_ps buffer} {
+proc delay_gate_branch {root_name pattern target_ps buffer} {
     set block [ord::get_db_block]
     set inserted 0
     for {set round 0} {$round <= 12} {incr round} {
         set parts {}
         set slow {}
-        dict for {pin corners} [port_register_offsets clk $inputs {}] {
+        dict for {pin corners} [register_offsets clk] {
             set gate ""
             foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
                 if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
@@ -614,7 +626,7 @@ proc delay_gate_branch {root_name pattern inputs target_ps buffer} {
             dict lappend slow [$part getName] [dict get $corners ss]
         }
         if {![dict size $parts]} {
-            error "delay_gate_branch: no input register behind a net like $pattern"
+            error "delay_gate_branch: no register behind a net like $pattern"
         }
         set low 1e9
         set high -1e9
@@ -821,4 +833,46 @@ proc strip_sinks {sinks reach_um} {
         }
     }
     return [list $near $far]
+}
+
+# moves each clock gate copy whose registers stand more than threshold_ps after the mean arrival at ss (midway between
+# early and late) from its leaf buffer's net to the net that feeds that buffer
+proc advance_late_gates {threshold_ps} {
+    lassign [::clock_arrival::measure clk] name pins means
+    set mean [expr {[dict get $means ss] * 1e12}]
+    set by_instance {}
+    dict for {pin corners} $pins {
+        # by the database's name, which escapes the brackets that the timer's name leaves bare
+        dict set by_instance [[sta::sta_to_db_inst [$pin instance]] getName] [expr {[dict get $corners ss] * 1e12}]
+    }
+    set moved {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set input [$inst findITerm CLK]
+        set output [$inst findITerm GCLK]
+        if {[$output getNet] eq "NULL" || [$input getNet] eq "NULL"} continue
+        set values {}
+        foreach iterm [[$output getNet] getITerms] {
+            set load [[$iterm getInst] getName]
+            if {[dict exists $by_instance $load]} {
+                lappend values [dict get $by_instance $load]
+            }
+        }
+        if {![llength $values]} continue
+        if {[tcl::mathop::+ {*}$values] / [llength $values] - $mean <= $threshold_ps} continue
+        set driver ""
+        foreach iterm [[$input getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match clkbuf_leaf_* [$driver getName]]} continue
+        lappend moved [list $input [[$driver findITerm A] getNet]]
+    }
+    foreach entry $moved {
+        lassign $entry iterm feed
+        $iterm disconnect
+        $iterm connect $feed
+    }
+    puts [format "advance_late_gates: %d gate copies more than %.0f ps after the mean at ss moved up one level" [llength $moved] $threshold_ps]
 }

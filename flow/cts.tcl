@@ -70,9 +70,9 @@ clock_tree_synthesis \
 # their hold checks count from the mean arrival with no clock path shared, so 5% derate on both clocks, the
 # uncertainty and the hold time left about 68 ps to cover at ff with the registers at the mean (release 1.0, two
 # HB4xp67 on every candidate input). their gates get a tree of their own from the pin, which is then delayed, one
-# buffer at a time, until each part's registers stand at most 30 ps ahead of the mean at ff, where hold is shortest:
-# with one buffer's step of about 10 ps they end 20 to 30 ps ahead, and about 1.3 times that at ss, inside sign-off's
-# 5% of the period at every corner. run 14 aimed at 20 ps and ended 11 to 20 ps ahead.
+# buffer at a time, until each part's registers stand at most 20 ps ahead of the mean at ff, where hold is shortest,
+# inside sign-off's 5% of the period at every corner. 25 ps saved few delay cells (889 inputs with one, against 908)
+# and spread the clock over 72 ps at ss, against 57.
 set gate_root_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 set gate_root [odb::dbInst_create $block $gate_root_master clk_port_gate_root]
 set gate_net [odb::dbNet_create $block clk_port_gates]
@@ -140,6 +140,14 @@ attach_macro_clocks $macro_clocks 2 BUFx12f_ASAP7_75t_SL
 # the constraints with the tree's reference pin can be read only once in a session, so the clocks are measured before that.
 set ::clock_tree_built 1
 estimate_parasitics -placement
+
+# late gated branches
+# the tree builder balances the gate copies' clock pins with the registers' own, so the registers behind a copy come
+# one gate delay late. the path units' capture and state registers behind their copies were the latest sinks (up to
+# 30 ps after the mean at ss), and each copy more than 15 ps late moves up one level. moving late leaf buffers the
+# same way loaded the upper nets and made the latest register leaves 20 ps later.
+advance_late_gates 15
+estimate_parasitics -placement
 set clk_inputs {cand_valid cand_data[*] flow_ready}
 set clk_outputs {cand_ready flow_valid flow_data[*]}
 set hclk_inputs {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}
@@ -147,7 +155,7 @@ set hclk_outputs {hrdata[*] hreadyout hresp irq}
 puts [report_port_registers clk $clk_inputs $clk_outputs " before balancing"]
 puts [report_port_registers hclk $hclk_inputs $hclk_outputs " before balancing"]
 write_db $out/tree.odb
-delay_gate_branch clk_port_gates clk_port_gates_* {cand_valid cand_data[*]} -30 BUFx12f_ASAP7_75t_SL
+delay_gate_branch clk_port_gates clk_port_gates_* -20 BUFx12f_ASAP7_75t_SL
 balance_port_registers clk {flow_ready} $clk_outputs 8 BUFx6f_ASAP7_75t_L
 balance_port_registers hclk $hclk_inputs $hclk_outputs 8 BUFx6f_ASAP7_75t_L
 detailed_placement
