@@ -158,9 +158,18 @@ of their own beside the register tree, whose extra root buffer stands for the
 gate's delay, so no branch is padded at the root. In release 1.0 one gate per
 enable drove up to 1,036 registers through a tree of up to six levels, and
 every other branch was padded to the deepest with five delay buffers at the
-root. After the tree, leaf drivers whose registers span more than 20 um and
-last upper-level buffers whose loads span more than 45 um are cloned, one
-copy for each part at the part's centre.
+root. After the tree, leaf drivers whose registers span more than 20 um are
+cloned, one copy for each part at the part's centre. Last upper-level
+buffers of either tree whose loads span more than 45 um are cloned too, each
+copy placed halfway from the buffer towards its part, so that the wires on
+both sides of it share the distance.
+
+The tree builder balances a gate copy's clock pin with the registers' own,
+so the registers behind a copy arrive one gate delay later than the others.
+Each copy whose registers stand more than 15 ps after the mean arrival at SS
+is therefore moved from its leaf buffer's net to the net that feeds that
+buffer. The same move for late leaf buffers loaded the upper nets and made
+the latest register leaves 20 ps later, so leaf buffers are not moved.
 
 The SRAM clock pins are taken off the net while the tree is built. Each SRAM
 then gets a buffer of its own next to its clock pin, fed two levels above the
@@ -172,10 +181,28 @@ The candidate input registers stand behind the copies of ``u_input``'s gate.
 Their hold checks count from the mean arrival with no clock path shared, so
 5% derate on both clocks, 8 ps of uncertainty and the hold time must be
 covered at FF. Their gates therefore get a branch of their own from the
-trunk, with three levels of buffers for parts within 120, 60 and 30 um, and
-that branch is delayed one buffer at a time, at its root while every part is
-early and then at each part that still is, until the registers of each part
-stand about 20 ps ahead of the mean arrival at FF.
+trunk. The copies stand in a strip along the candidate pins, with a few
+copies elsewhere for registers of the input unit away from it. The branch's
+root stands at the strip's centre, and the strip gets a tree of equal depth
+in which each buffer drives two halves of its part (four levels). Each copy
+away from the strip (more than 40 um across it) gets a chain of four buffers
+from the root. The branch is then delayed one buffer at a time, at its root
+while every part is early and then at each part that still is, until the
+registers behind each part stand at most 20 ps ahead of the mean arrival at
+FF.
+
+Run 14 built this branch from parts within 120, 60 and 30 um of a root at
+all copies' centre. The root then drove nine parts over 83 fF of wire to the
+far copies, and the registers spread from 50 ps ahead of the mean to 6 ps
+after it, where delay could not reach them. In the equal-depth tree the
+strip's parts lie within 5 ps of each other at FF before any delay.
+
+The port budgets count from a reference register that the constraints
+choose, as they are read, nearest the mean arrival at every corner. Each
+stage after the tree therefore reads its constraints after its parasitics.
+Read without them, run 14's shift pass chose a candidate register 20 ps
+ahead of the mean and added delay cells that sign-off, with its own
+reference, did not need.
 
 The tree's own targets at SS are an insertion delay of at most 280 ps and a
 skew of at most 60 ps over all registers of a clock. Port registers must lie
@@ -246,9 +273,10 @@ placement                20     none   the sign-off figure             not repai
                                                                        clocks
 clock tree, functional   20     5      the sign-off figure             global route repairs its own
                                                                        loss of up to 7.2 (run 10)
-clock tree, shift        0      10     shift setup gains 63 to 84 ps   its loss leaves 6 to 13
+clock tree, shift        0      5      shift setup gains 63 to 84 ps   its loss leaves 6 to 13
                                        before the shift pass (runs     endpoints to the shift pass
-                                       10, 11, 13)                     (runs 10, 13)
+                                       10, 11, 13)                     (runs 10, 13); 10 added 1,127
+                                                                       cells in run 14
 global route             40     10     20, 16.8 (run 11) and 3.2       10.6 (run 11); run 10's 11.4
                                                                        is left to the functional pass
 repair, functional pass  30     8      20, 7.1 (run 13) and 2.9        7.2 (run 13) and 0.8
