@@ -225,7 +225,12 @@ Global routing uses M2 to M7 with half of M2 and a third of M3 held back for
 pin access, and must end without overflow. Detailed routing runs to no
 marker. A repair stage then reads the extracted parasitics, repairs setup
 and hold with every placed cell locked, first under the functional and then
-under the shift constraints, and routes only the touched nets again. It
+under the shift constraints, and routes only the touched nets again. Its
+hold repair uses ``HB1xp67`` alone, because on a routed database the
+resizer put an ``HB4xp67`` on a deficit of 0.3 ps (run 12). A pass that
+leaves router markers routes once more, and one that still leaves markers
+stops the stage (run 14's functional pass left 519, which only the shift
+pass's route cleared). It
 removes no buffer, and where the router finds no access point at a pin of
 an untouched net, that net is routed again as a whole.
 
