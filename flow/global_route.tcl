@@ -53,7 +53,9 @@ foreach round {1 2} {
     # 107 um net whose loads then saw 0.381 ns against 0.32), so slew keeps 30% in hand here
     repair_design -slew_margin 30 -cap_margin 10
     repair_timing -setup -setup_margin 40 -repair_tns 100 -max_passes 5
-    repair_timing -hold -hold_margin 10
+    # the routing loss after this stage (6.6 ps at ff in run 15) is left to the repair stage, which repairs hold on
+    # extracted parasitics with the smallest delay cell, because at 10 ps this stage added 1,600 delay cells (run 15)
+    repair_timing -hold -hold_margin 5
     detailed_placement
     check_placement -verbose
     global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion_repair$round.rpt
