@@ -159,16 +159,18 @@ $(BUILD)/eco/chondrite_ofe.odb: $(BUILD)/eco/inputs.md5
 
 eco: $(BUILD)/eco/chondrite_ofe.odb
 
-# a last functional pass on the repaired database, whose own extraction shows what the first pass's new cells cost
-# once routed (run 11: -16.2 ps at SS after a pass that estimated +5.0)
-$(BUILD)/recheck/inputs.md5: $(BUILD)/eco/chondrite_ofe.odb flow/eco.tcl flow/setup.tcl constraints/func.sdc FORCE
+# a last pass of each mode on the repaired database, whose own extraction shows what the earlier passes' new cells
+# cost once routed (run 11: -16.2 ps at SS after a functional pass that estimated +5.0; run 15: shift hold at FF
+# +3.8 ps after a shift pass that estimated +10.0)
+$(BUILD)/recheck/inputs.md5: $(BUILD)/eco/chondrite_ofe.odb flow/eco.tcl flow/setup.tcl constraints/func.sdc constraints/shift.sdc FORCE
 	$(content_stamp)
 
 $(BUILD)/recheck/chondrite_ofe.odb: $(BUILD)/recheck/inputs.md5
 	$(call run_stage,{ export $(STAGE_ENV) STAGE_DIR=$(@D); \
 	  ECO_MODE=func ECO_PASS=recheck ECO_DB=$(BUILD)/eco/chondrite_ofe.odb ECO_SPEF=$(BUILD)/eco/chondrite_ofe.spef $(OPENROAD) flow/eco.tcl && \
-	  cp $(@D)/chondrite_ofe_recheck.odb $(@D)/chondrite_ofe.odb && cp $(@D)/chondrite_ofe_recheck.spef $(@D)/chondrite_ofe.spef; })
-	@cat $(@D)/drc_count_recheck.txt $(@D)/timing_recheck_after.txt
+	  ECO_MODE=shift ECO_PASS=recheck_shift ECO_DB=$(@D)/chondrite_ofe_recheck.odb ECO_SPEF=$(@D)/chondrite_ofe_recheck.spef $(OPENROAD) flow/eco.tcl && \
+	  cp $(@D)/chondrite_ofe_recheck_shift.odb $(@D)/chondrite_ofe.odb && cp $(@D)/chondrite_ofe_recheck_shift.spef $(@D)/chondrite_ofe.spef; })
+	@cat $(@D)/drc_count_recheck.txt $(@D)/timing_recheck_after.txt $(@D)/drc_count_recheck_shift.txt $(@D)/timing_recheck_shift_after.txt
 
 recheck: $(BUILD)/recheck/chondrite_ofe.odb
 

@@ -115,7 +115,7 @@ if {$mode eq "func"} {
 # of its two pins (RSZ-0074, run 11's recheck), and on the first pass sizing alone met its estimate
 # pin swaps are left out too, since they change a routed cell's connections in place
 # margins by pass follow the plan's repair margins
-set margins [dict create func {30 8} shift {5 10} recheck {25 6}]
+set margins [dict create func {30 8} shift {5 10} recheck {25 6} recheck_shift {5 7}]
 lassign [dict get $margins $pass] setup_margin hold_margin
 repair_timing -setup -setup_margin $setup_margin -max_passes 5 -skip_buffer_removal -skip_buffering -skip_gate_cloning -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
