@@ -109,7 +109,12 @@ unset_dont_use {HB1xp67_ASAP7_75t_L}
 # slew and capacitance with the extracted parasitics, which read long nets about 1.4 times the global route's wire
 # capacitance (run 11: nine pins in u_select at 0.381 ns against 0.32 on a 107 um net that global route put at 0.269)
 if {$mode eq "func"} {
+    # with the test inputs free, because sign-off's slew check sees scan_en switch (run 15: 97 SE pins of the gate
+    # copies over the limit at ss, worst 0.40 ns)
+    set test_inputs [get_ports {test_mode scan_en scan_in[*]}]
+    unset_case_analysis $test_inputs
     repair_design -slew_margin 10 -cap_margin 10
+    set_case_analysis 0 $test_inputs
 }
 # sizing and threshold swaps only: rebuffering on a repaired database stopped on a net whose global route reached one
 # of its two pins (RSZ-0074, run 11's recheck), and on the first pass sizing alone met its estimate

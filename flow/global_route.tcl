@@ -47,11 +47,16 @@ if {[congested_gcells $out/congestion.rpt]} {
 estimate_parasitics -global_routing
 report_summary $out/timing_before_repair.txt
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L}
+set test_inputs [get_ports {test_mode scan_en scan_in[*]}]
 foreach round {1 2} {
     global_route -start_incremental
     # extraction reads long nets' wire capacitance about 1.4 times this estimate (run 11: 27.1 against 19.3 fF on a
     # 107 um net whose loads then saw 0.381 ns against 0.32), so slew keeps 30% in hand here
+    # the test inputs' case analysis is lifted here as at the clock tree, because sign-off's slew check sees scan_en
+    # switch, and on routed wires the gate copies' SE pins read up to 0.43 ns (run 15)
+    unset_case_analysis $test_inputs
     repair_design -slew_margin 30 -cap_margin 10
+    set_case_analysis 0 $test_inputs
     repair_timing -setup -setup_margin 40 -repair_tns 100 -max_passes 5
     # the routing loss after this stage (6.6 ps at ff in run 15) is left to the repair stage, which repairs hold on
     # extracted parasitics with the smallest delay cell, because at 10 ps this stage added 1,600 delay cells (run 15)
