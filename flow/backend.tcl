@@ -605,7 +605,7 @@ proc attach_clock_gates {gate_clocks} {
 
 # delays a clock branch until the mean offset at ff of the registers behind the gates of each of its lowest
 # parts reaches target_ps: one buffer at a time at the branch's root while every part is early, then at the drivers
-# of the parts that still are.
+# of the parts that still are. with no root, only the parts are delayed.
 proc delay_gate_branch {root_name pattern target_ps buffer} {
     set block [ord::get_db_block]
     set inserted 0
@@ -646,7 +646,7 @@ proc delay_gate_branch {root_name pattern target_ps buffer} {
             puts "delay_gate_branch: $inserted buffers inserted"
             return
         }
-        if {[llength $early] == [dict size $parts]} {
+        if {$root_name ne "" && [llength $early] == [dict size $parts]} {
             set early [list $root_name]
         }
         foreach name $early {

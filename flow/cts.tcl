@@ -156,6 +156,10 @@ puts [report_port_registers clk $clk_inputs $clk_outputs " before balancing"]
 puts [report_port_registers hclk $hclk_inputs $hclk_outputs " before balancing"]
 write_db $out/tree.odb
 delay_gate_branch clk_port_gates clk_port_gates_* -20 BUFx12f_ASAP7_75t_SL
+# the chains to the copies away from the strip read about 10 ps earlier once routed than on estimated wires (run 15:
+# their registers were the earliest sinks of clk, 32 ps ahead of the mean at ss, and took the skew to 61.7 ps), so
+# their 35 or so registers stand at the mean and take a delay cell where their inputs need one
+delay_gate_branch "" clk_port_gates_far* 0 BUFx12f_ASAP7_75t_SL
 balance_port_registers clk {flow_ready} $clk_outputs 8 BUFx6f_ASAP7_75t_L
 balance_port_registers hclk $hclk_inputs $hclk_outputs 8 BUFx6f_ASAP7_75t_L
 detailed_placement
