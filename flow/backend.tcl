@@ -657,8 +657,13 @@ proc delay_gate_branch {root_name pattern target_ps buffer} {
                     set driver [$iterm getInst]
                 }
             }
-            set delay [odb::dbInst_create $block [[ord::get_db] findMaster $buffer] "${name}_delay$round"]
-            set delay_net [odb::dbNet_create $block "${name}_delay${round}_net"]
+            # a later call on the same parts counts its rounds from 0 again
+            set suffix $round
+            while {[$block findInst "${name}_delay$suffix"] ne "NULL" || [$block findNet "${name}_feed$suffix"] ne "NULL"} {
+                append suffix _
+            }
+            set delay [odb::dbInst_create $block [[ord::get_db] findMaster $buffer] "${name}_delay$suffix"]
+            set delay_net [odb::dbNet_create $block "${name}_delay${suffix}_net"]
             $delay_net setSigType CLOCK
             [$delay findITerm A] connect $net
             [$delay findITerm Y] connect $delay_net
@@ -669,7 +674,7 @@ proc delay_gate_branch {root_name pattern target_ps buffer} {
                 }
             }
             # the part's net keeps its name and its loads, behind the new buffer
-            $net rename "${name}_feed$round"
+            $net rename "${name}_feed$suffix"
             $delay_net rename $name
             $delay setLocation {*}[$driver getLocation]
             $delay setPlacementStatus PLACED
