@@ -6,7 +6,9 @@ who had only the requirements and the plan. Every finding below was shown
 with a concrete failing case, and the plan and the specification were changed
 before the RTL. The floorplan of the three-path build was reviewed once more
 after run 08, from the requirements and the plan with run 08's figures, and
-the plan was changed before run 09. The last column names the bench run,
+the plan was changed before run 09. The clock tree and repair margins of
+release 1.1 were reviewed from the requirements and the plan as run 15 built
+them. The last column names the bench run,
 check or flow run that covers the finding. Bench runs are named by their
 ``+test=`` argument.
 
@@ -198,3 +200,57 @@ Review of the three-path floorplan
      - floorplan stage, which stops on a macro pin off the M4 tracks;
        floorplan check, which holds every macro in its column and at its
        height; run 11's routed database
+
+Review of the release 1.1 clock tree
+------------------------------------
+
+The review found no fault that it could show in the clock tree itself, with
+the plan's own numbers, and three in the repair margins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The last functional pass repairs hold to 6 ps, which counts the loss
+       from its result to sign-off (0.7 ps, run 12) but not its own routing.
+       The functional pass lost 3.9, 1.0 and 7.2 ps there (runs 10, 11 and
+       13), so an endpoint that it repairs to 6.0 ps would sign off at -1.9
+       to +4.3 ps.
+     - high
+     - None to the functional pass. It adds few cells, because the earlier
+       passes leave it little to repair, and its result equalled sign-off's
+       hold at FF (run 14: 9.3 and 9.3 ps; run 15: 9.2 and 9.2 ps). The same
+       case holds for the shift pass, which had no later pass: in run 15 it
+       repaired shift hold to +10.0 ps and signed off at +4.4 ps at FF. The
+       repair stage therefore ends with a last shift pass after the last
+       functional pass, at a hold margin of 7 ps.
+     - sign-off hold in both modes at every corner, run 16
+   * - C2
+     - The shift pass times the functional paths with ``scan_en`` free and
+       may cost setup only against the 10 ns shift clock, so a delay cell
+       that it puts on a functional D path takes functional setup below the
+       20 ps that the functional pass's margin was set for, and no margin
+       counts it.
+     - high
+     - None. The shift pass cost functional setup 0.1 ps in run 14 (58.0 to
+       57.9 ps) and 0.1 ps in run 15 (54.6 to 54.5 ps), against a margin
+       of 34 ps or more above the target.
+     - repair stage's functional setup before and after the shift pass,
+       runs 14 and 15; sign-off setup at SS
+   * - C3
+     - The plan gave ``HB1xp67`` and ``HB2xp67`` as the hold cells and said
+       that the repair stage no longer uses delay cells above the smallest,
+       so the functional pass's margin of 30 ps, which leaves out the losses
+       of runs 11 and 12, rested on a rule that the plan contradicted.
+     - medium
+     - The plan states that the repair stage uses ``HB1xp67`` alone, which
+       it has done since run 12. The two larger cells serve only the clock
+       tree and global route.
+     - functional pass's routed setup against its input, run 15 (54.5 to
+       54.6 ps)

@@ -189,7 +189,10 @@ away from the strip (more than 40 um across it) gets a chain of four buffers
 from the root. The branch is then delayed one buffer at a time, at its root
 while every part is early and then at each part that still is, until the
 registers behind each part stand at most 20 ps ahead of the mean arrival at
-FF.
+FF. The chains are then delayed until their registers stand at the mean,
+because their long wires read about 10 ps earlier once routed than on the
+estimate (run 15: 32 ps ahead of the mean at SS, the earliest sinks of
+``clk``), and only about 35 registers stand behind them.
 
 Run 14 built this branch from parts within 120, 60 and 30 um of a root at
 all copies' centre. The root then drove nine parts over 83 fF of wire to the
@@ -225,7 +228,9 @@ Global routing uses M2 to M7 with half of M2 and a third of M3 held back for
 pin access, and must end without overflow. Detailed routing runs to no
 marker. A repair stage then reads the extracted parasitics, repairs setup
 and hold with every placed cell locked, first under the functional and then
-under the shift constraints, and routes only the touched nets again. Its
+under the shift constraints, and routes only the touched nets again. A last
+pass of each mode, functional and then shift, then repairs what the first
+passes' routing left on its own extraction. Its
 hold repair uses ``HB1xp67`` alone, because on a routed database the
 resizer put an ``HB4xp67`` on a deficit of 0.3 ps (run 12). A pass that
 leaves router markers routes once more, and one that still leaves markers
@@ -282,12 +287,14 @@ clock tree, shift        0      5      shift setup gains 63 to 84 ps   its loss 
                                        before the shift pass (runs     endpoints to the shift pass
                                        10, 11, 13)                     (runs 10, 13); 10 added 1,127
                                                                        cells in run 14
-global route             40     10     20, 16.8 (run 11) and 3.2       10.6 (run 11); run 10's 11.4
-                                                                       is left to the functional pass
+global route             40     5      20, 16.8 (run 11) and 3.2       the routing loss (6.6 in run 15)
+                                                                       is left to the repair stage
 repair, functional pass  30     8      20, 7.1 (run 13) and 2.9        7.2 (run 13) and 0.8
 repair, shift pass       5      10     shift setup of 77.1 ps or more  5, 3.8 (run 10) and 1.2
                                        there (runs 10 to 13)
 last functional pass     25     6      20, 0.5 (run 13) and 4.5        5, 0.7 (run 12) and 0.3
+last shift pass          5      7      as the shift pass               5 and 2, since the shift pass
+                                                                       lost 6.2 to its routing (run 15)
 =======================  =====  =====  ==============================  ==============================
 
 Global route's repair closed its input deficit of 73 to 137 ps to its own
@@ -305,9 +312,19 @@ keeps violations from the next repair, and the last functional pass stays
 below the shift pass, which also times the functional paths with ``scan_en``
 free, to avoid delay cells whose routing loss no later pass could repair.
 
-Global route holds 10 ps and not 13, because on run 13's routed database
-1,509 endpoints lay within 13 ps of hold at FF against 436 within 10, so the
-larger margin would have cost about a thousand delay cells before routing.
+Global route holds 5 ps, the tree stage's margin, and leaves the loss to
+detailed routing to the repair stage, which repairs on extracted parasitics
+with the smallest delay cell. At 10 ps it covered that loss on every
+endpoint and added 1,606 delay cells in run 15, where the trial at 5 ps
+added 361 on the same tree stage. On run 13's routed database 1,509
+endpoints lay within 13 ps of hold at FF against 436 within 10, so each
+picosecond of margin ahead of routing costs a few hundred cells.
+
+Global route and the repair stage repair slew and capacitance with the test
+inputs' case analysis lifted, as placement and the tree stage do, because
+sign-off's slew check sees ``scan_en`` switch. Held at 0 there, the routed
+``scan_en`` tree left 97 SE pins of the gate copies over the limit at SS
+(run 15, worst 0.40 ns).
 
 Test structure
 --------------
