@@ -230,7 +230,8 @@ the plan's own numbers, and three in the repair margins.
        repaired shift hold to +10.0 ps and signed off at +4.4 ps at FF. The
        repair stage therefore ends with a last shift pass after the last
        functional pass, at a hold margin of 7 ps.
-     - sign-off hold in both modes at every corner, run 16
+     - sign-off hold in both modes at every corner, run 16 (+9.1 ps or
+       more, with the last shift pass adding one cell)
    * - C2
      - The shift pass times the functional paths with ``scan_en`` free and
        may cost setup only against the 10 ns shift clock, so a delay cell

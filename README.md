@@ -20,52 +20,51 @@ Release 1.0's RTL is that of commit 3fe9777. The outline was fixed from it at 50
 
 ## Release 1.1 in progress
 
-Release 1.1 recovers hold cells, clock insertion and setup margin behind the same ports and function. Run 14 (`runs/14_clock_tree.rst`, flow of commit 450cfe5, RTL of dbe3eb6) built every stage in the working build and ran `make signoff RECORD=1`: **SIGNOFF FAIL**, with 27 checks passed and one failed (electrical: 505 SE pins of the clock-gate copies over Liberty's 0.32 ns slew, worst 1.58 ns). The copies joined `scan_en` after placement had buffered it, and the clock-tree stage repaired with `scan_en` held at 0. The clock-tree stage now repairs with the test inputs free, which left no slew violation at that stage, but that change has not been routed or signed off yet, so the item stands in `signoff/pending` and `runs/signoff.csv` still holds release 1.0's record. Release 1.1 is not signed off.
+Release 1.1 recovers hold cells, clock insertion and setup margin behind the same ports and function. Run 16 (`runs/16_record.rst`, flow of commit 0b233f3, RTL of dbe3eb6) built the stages from the clock tree on and ran `make signoff RECORD=1`: **SIGNOFF PASS** with 28 checks passed, `signoff/pending` empty and every own script passing, and its record is the committed `runs/signoff.csv`. Release 1.1 is not yet signed off: its release run, a clean checkout of the commit that holds this record built with `build/` empty and `make signoff RELEASE=1`, has not been run. Runs 14 and 15 (`runs/14_clock_tree.rst`, `runs/15_balanced_branch.rst`) failed sign-off on the `scan_en` slew at the clock-gate copies' SE pins, which run 16 repairs at global route and in the repair stage with the test inputs free.
 
 ## Targets and results
 
-Release 1.0's figures are from run 13, its release run, on commit 630f44b (release commit c5ff7da). Run 14's are from its sign-off run and own scripts and are not a release.
+Release 1.0's figures are from run 13, its release run, on commit 630f44b (release commit c5ff7da). Run 16's are from its record run and own scripts on the flow of commit 0b233f3 and are not yet a release.
 
-| target | limit | release 1.0 (run 13) | run 14 |
+| target | limit | release 1.0 (run 13) | run 16 |
 |---|---|---|---|
-| setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 (job target +20 ps) | func +5.2 ps, shift +76.8 ps; TT func +106.2, FF +149.4 | func +58.2 ps, shift +221.9 ps; TT func +113.9, FF +144.9; TNS 0 |
-| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 (job target +5 ps) | func +14.6 / +12.7 / +5.1 ps, shift +4.2 / +5.5 / +3.9 ps | func +18.4 / +13.7 / +9.3 ps, shift +6.6 / +13.5 / +8.3 ps |
-| hold cells (job targets) | at most 3,200, half of release 1.0's area, one per input | 4,839, 491.9 um2 (4,792 HB4xp67): input port 1,831, SRAM input 542, scan SI 1,059, register to register 1,407 | 4,571, 324.2 um2 (3,949 HB2xp67, 622 HB1xp67): input port 1,652, SRAM input 4, scan SI 1,522, register to register 1,393; up to 3 on one input |
-| clock tree at SS (job targets) | clk insertion <= 280 ps, skew <= 60 ps | clk 302.0 to 365.2 ps (skew 63.3), hclk 138.7 to 154.9 ps | clk 198.3 to 262.2 ps (skew 63.9), hclk 99.1 to 116.9 ps |
-| clock-tree cells | | 1,622 (1,599 tree, 23 balancing) and 41 clock gates | 706 tree and 640 clock gates (196.0 um2) |
-| placed instances, cell area | about 77,000 (planned) | 72,638 cells, 10,756.0 um2 (63,186 after synthesis) | 73,133 cells, 10,700.4 um2 (64,309 after synthesis) |
-| power at TT on the workload | | 87.1 mW (clock 11.6 mW) | 86.3 mW (clock 11.1 mW) |
-| static IR drop | 3% per rail | VDD 1.09% (7.63 mV), VSS 1.49% (10.46 mV) | worst rail 1.53% (10.74 mV) |
+| setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 (job target +20 ps) | func +5.2 ps, shift +76.8 ps; TT func +106.2, FF +149.4 | func +63.9 ps, shift +205.1 ps; TT func +124.5, FF +151.5; TNS 0 |
+| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 (job target +5 ps) | func +14.6 / +12.7 / +5.1 ps, shift +4.2 / +5.5 / +3.9 ps | func +20.3 / +13.6 / +9.1 ps, shift +10.6 / +13.6 / +9.1 ps |
+| hold cells (job targets) | at most 3,200, half of release 1.0's area (246 um2), one per input | 4,839, 491.9 um2 (4,792 HB4xp67): input port 1,831, SRAM input 542, scan SI 1,059, register to register 1,407 | 4,010, 267.9 um2 (2,337 HB2xp67, 1,673 HB1xp67): input port 1,608, SRAM input 24, scan SI 1,371, register to register 1,007; up to 2 on one input (open) |
+| clock tree at SS (job targets) | clk insertion <= 280 ps, skew <= 60 ps | clk 302.0 to 365.2 ps (skew 63.3), hclk 138.7 to 154.9 ps | clk 210.3 to 263.8 ps (skew 53.5), hclk 99.8 to 117.7 ps |
+| clock-tree cells | | 1,622 (1,599 tree, 23 balancing) and 41 clock gates | 778 tree (209.5 um2) and 640 clock gates (196.0 um2) |
+| placed instances, cell area | about 77,000 (planned) | 72,638 cells, 10,756.0 um2 (63,186 after synthesis) | 72,685 cells, 10,671.3 um2 (64,309 after synthesis) |
+| power at TT on the workload | | 87.1 mW (clock 11.6 mW) | 86.7 mW (clock 11.7 mW) |
+| static IR drop | 3% per rail | VDD 1.09% (7.63 mV), VSS 1.49% (10.46 mV) | VDD 1.03% (7.20 mV), VSS 1.10% (7.67 mV) |
 | throughput, four streams | 1.0 pixel per cycle | 1.0 | 1.0 |
 | starting utilization | 50% | 49.8% | 50.3% |
 | die area (frozen outline) | 37,720 to 37,721 um2 | 37,720.6 um2 | 37,720.6 um2 |
-| SLVT share | at most 32% of cells | 4.4% of 72,638 | 2.4% of 73,133 |
+| SLVT share | at most 32% of cells | 4.4% of 72,638 | 2.6% of 72,685 |
 | power straps on M6 and M7 | at most 25% of tracks | 17.2% on M6, 15.6% on M7 | 17.2% on M6, 15.6% on M7 |
 | no shape on M8, M9 or their vias | none | none in the GDS; layer map and RC data pass the stack check | none in the GDS |
 | DRC, LVS, routing | clean | 0 router markers, DRC clean on the sampled windows, LVS by wire trace | 0 router markers, DRC clean on the sampled windows, LVS by wire trace |
-| clock-pin slew at TT | at most 60 ps | 35.2 ps | 31.5 ps |
-| port registers against the mean arrival | 5% of the period | clk 34.1 ps (limit 50), hclk 6.8 ps (limit 125) | 35.4 ps, worst of both clocks (sign-off's port_skew) |
-| slew, capacitance, fanout | Liberty's | none over | 505 SE pins over the slew limit (open) |
+| clock-pin slew at TT | at most 60 ps | 35.2 ps | 31.3 ps |
+| port registers against the mean arrival | 5% of the period | clk 34.1 ps (limit 50), hclk 6.8 ps (limit 125) | clk 21.6 ps (limit 50), hclk 7.1 ps (limit 125) |
+| slew, capacitance, fanout | Liberty's | none over | none over |
 | scan | 16 chains, full scan | 16 chains of 747, 748 and 364 flops, 1,414 bits shifted through | 16 chains, 1,433 bits shifted through |
 | coverage and mutants | sign-off's | 100% lines, 98.9% branches, mutants 100% | 100% lines, 98.9% branches, mutants 100% |
-| full sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars | SIGNOFF FAIL (electrical) |
+| full sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars | SIGNOFF PASS (record run) |
 
 ## Closed and open
 
 Closed in release 1.0: the three-path floorplan of the plan (macros in their columns, each upper path's cells 99.9% inside its sandwich, output queue within 31.4 um of the flow pins), clock-pin slew, slew at scan inputs and in the selection unit, setup at SS, the reduced layer map, cell growth by stage, and the hand-off views with their own check.
 
-Reached by run 14 for release 1.1, not yet signed off: setup +58.2 ps at SS (target +20), hold at least +6.6 ps in both modes at every corner (target +5), clk insertion 262.2 ps (target 280), SRAM-input hold cells 542 to 4, and the worst path's select fan-out (a select copy drives 32 pins against 385).
+Met by run 16 for release 1.1, to be signed off by its release run: setup +63.9 ps at SS (target +20), hold at least +9.1 ps in both modes at every corner (target +5), clk insertion 263.8 ps (target 280) and skew 53.5 ps (target 60) at SS, SRAM-input hold cells 542 to 24, hold-cell area 491.9 to 267.9 um2, and the worst path's select fan-out (a select copy drives 32 pins against 385). The clock-tree architecture change had the plan's design review (Design review, review of the release 1.1 clock tree), whose three findings in the repair margins are answered there.
 
 Open:
 
-- Sign-off item, in `signoff/pending`: 505 SE pins of the clock-gate copies over the slew limit (run 14). The fix is in the clock-tree stage and is not yet routed.
-- clk skew 63.9 ps at SS against the target of 60 (run 14, `make check-clock-tree` fails, listed in `signoff/pending`). The candidate registers' own branch spreads over 43 ps, because its far ends sit 110 um from its root, and the earliest of them stand 39 ps ahead of the mean.
-- Hold cells 4,571 and 324.2 um2 against at most 3,200 and 246 um2, and up to three on one input against one (run 14). The far parts of the candidate branch stand up to 5 ps behind the mean at FF and take two `HB2xp67` per input, the clock-tree stage's shift pass repairs hold to 10 ps where its functional pass stops at 5 (1,127 cells), and scan SI cells rose from 1,059 to 1,522.
-- The views check's self-test no longer finds its break at `cand_data[899]`, whose model margin is now 7.5 ps, inside the check's tolerance (run 14, listed in `signoff/pending`); the views check itself passed.
+- The release run of release 1.1 (clean checkout, `make signoff RELEASE=1` against the committed record) has not been run.
+- Hold cells 4,010 and 267.9 um2 against at most 3,200 and 246 um2, and up to two on one input against one, after three attempts (runs 14, 15 and 16; the best count and area are run 16's). The candidate registers stand 12 to 24 ps ahead of the mean at FF, which leaves one delay cell on 912 inputs at the clock tree, and routing takes a few picoseconds more from about 700 of them. Scan hops run straight from flop to flop across gate copies (the output queue's entries alone take about 330), and the path units' write-data paths to their pending registers are short. Stitching chains by clock leaf and a second candidate-branch target for the inputs with two cells are the next steps.
+- The integration notes give release 1.0's figures, since they describe the released block; they are renewed with release 1.1's release run.
 - DRC is judged on the 77 of 384 windows that sign-off samples; LVS is a wire trace without device extraction; the SRAMs are black boxes with typical-only timing and stated power.
-- Placed cells are 73,133 in run 14 against the plan's 77,000 and the requirements' estimate of 50,000; nothing was padded or cut.
+- Placed cells are 72,685 in run 16 against the plan's 77,000 and the requirements' estimate of 50,000; nothing was padded or cut.
 
-Runs are recorded in `runs/`, with a table in `runs/index.rst`. Open sign-off items stand in `signoff/pending`.
+Runs are recorded in `runs/`, with a table in `runs/index.rst`. Open sign-off items stand in `signoff/pending`, which is empty.
 
 ## Tools
 
