@@ -103,7 +103,8 @@ registers on these paths to that arrival. Every minimum delay is 0. Inputs
 must hold until the mean arrival, and outputs change no earlier than it.
 Sign-off holds the block's port registers within 5% of the period of the
 mean at every corner (50 ps for ``clk``, 125 ps for ``hclk``); the release
-run (run 13) measured 34.1 ps for ``clk`` at FF and 6.8 ps for ``hclk`` at SS.
+run of release 1.1 (run 17) measured 21.6 ps for ``clk`` and 7.1 ps for
+``hclk``, both at SS.
 
 ==========================================  ======  =======  ========
 interface                                   clock   input    output
@@ -168,14 +169,15 @@ its late and early arrival from an ideal edge at the clock pin. The model must
 be timed with a propagated clock at the top, or the timer subtracts the
 model's clock tree delay from its setup arcs.
 
-Clock tree delay in the models of run 13 (the release run), from the clock pin to the
-registers (the models' minimum and maximum clock tree paths):
+Clock tree delay in the models of run 17 (the release run of release 1.1),
+from the clock pin to the registers (the models' minimum and maximum clock
+tree paths):
 
 =========  ==============  ==============  ==============
 clock      SS (ps)         TT (ps)         FF (ps)
 =========  ==============  ==============  ==============
-``clk``    240 to 332      192 to 275      167 to 252
-``hclk``   106 to 131      81 to 101       68 to 86
+``clk``    179 to 259      143 to 217      124 to 197
+``hclk``   66 to 93        51 to 72        43 to 61
 =========  ==============  ==============  ==============
 
 Power
@@ -183,7 +185,7 @@ Power
 
 VDD and VSS are the block's only supplies, and its M7 straps are its supply
 pins. Each rail has 26 vertical straps, 0.544 um wide, at a pitch of 9.0 um,
-running from y 2.91 to 154.40 um (VDD; VSS from y 2.53 to 154.02, run 13). The abstract lists the lower
+running from y 2.91 to 154.40 um (VDD; VSS from y 2.53 to 154.02, run 17). The abstract lists the lower
 layers of the grid under the same pins, and the SoC connects on M7 alone.
 The abstract obstructs M1 to M7 over the whole outline, and the SoC's stack
 also ends at M7. No SoC wire can therefore cross the block, and signals reach
@@ -191,7 +193,7 @@ it only at the edge pins above.
 
 The supply enters at the feed points, a regular array on the M7 straps that
 the floorplan stage writes into ``signoff/chondrite_ofe.power.toml``. Runs 08
-to 13 used the points below, since the outline and grid are frozen.
+to 17 used the points below, since the outline and grid are frozen.
 
 =====  ======  ================================  ================================
 rail   points  x (um)                            y (um)
@@ -209,16 +211,16 @@ needs an analysis of its own. The analysis runs at the typical corner
 (0.7 V), where 3% is 21 mV.
 
 =====  ===================  ===================  =====================
-rail   limit, both levels   block (run 13)       left to the SoC
+rail   limit, both levels   block (run 17)       left to the SoC
 =====  ===================  ===================  =====================
-VDD    21.0 mV (3%)         7.63 mV (1.09%)      13.37 mV (1.91%)
-VSS    21.0 mV (3%)         10.46 mV (1.49%)     10.54 mV (1.51%)
+VDD    21.0 mV (3%)         7.20 mV (1.03%)      13.80 mV (1.97%)
+VSS    21.0 mV (3%)         7.67 mV (1.10%)      13.33 mV (1.90%)
 =====  ===================  ===================  =====================
 
 These drops are estimates, because the macros count as the assumed 3.0 mW for
-each ``fakeram_256x128`` and 2.0 mW for each ``fakeram_256x64`` (87.1 mW in
-all on the workload, run 13, the release run). A later release renews them,
-and the SoC's share follows the new figure.
+each ``fakeram_256x128`` and 2.0 mW for each ``fakeram_256x64`` (86.7 mW in
+all on the workload, run 17, the release run of release 1.1). A later
+release renews them, and the SoC's share follows the new figure.
 
 Test
 ----
@@ -256,12 +258,13 @@ and their order is read from the netlist of each build.
 ============================================  ======  =====  ====================
 chains                                        clock   flops  at ``scan_out``
 ============================================  ======  =====  ====================
-0, 2, 5, 7, 10, 12                            clk     747    inverted
-1, 3, 4, 6, 8, 9, 11, 13, 14                  clk     748    true
+0, 3, 6, 9, 12                                clk     767    inverted
+1, 2, 4, 5, 7, 8, 10, 11, 13, 14              clk     768    true
 15                                            hclk    364    true
 ============================================  ======  =====  ====================
 
-These are the lengths of run 13, the release run, 11,578 flops in all.
+These are the lengths of run 17, the release run of release 1.1, 11,879
+flops in all.
 
 Hand-off views
 --------------

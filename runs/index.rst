@@ -29,9 +29,10 @@ run  commit        stage         WNS                   TNS      hold   overflow 
 14   450cfe5       sign-off      +58.2 (sign-off)      0        +6.6   0         0                     8,531   gates at their registers, early candidate registers; SIGNOFF FAIL on scan_en slew
 15   0b5ec2b       sign-off      +55.4 (sign-off)      0        +4.4   0         0                     8,531   equal-depth candidate branch, constraints after parasitics; SIGNOFF FAIL on scan_en slew
 16   0b233f3       sign-off      +63.9 (sign-off)      0        +9.1   0         0                     8,531   hold after routing, last shift pass, test inputs free for slew; SIGNOFF PASS (record run)
+17   5262fb0       sign-off      +63.9 (sign-off)      0        +9.1   0         0                     8,531   release 1.1: clean checkout, SIGNOFF PASS under the release bars
 ===  ============  ============  ====================  =======  =====  ========  ====================  ======  =============================================================
 
-RTL freeze: the RTL is frozen at commit 3fe9777, which runs 04b to 13 use (runs 14 to 16 use dbe3eb6, release 1.1's RTL),
+RTL freeze: the RTL is frozen at commit 3fe9777, which runs 04b to 13 use (runs 14 to 17 use dbe3eb6, release 1.1's RTL),
 with the outline of 232.470 x 154.980 um (core) fixed from it in run 06.
 
 Records: ``01_trial_four_paths.rst``, ``02_three_paths.rst``,
@@ -39,4 +40,4 @@ Records: ``01_trial_four_paths.rst``, ``02_three_paths.rst``,
 ``05_detail_route_start.rst``, ``06_first_routed.rst``, ``07_signoff_probes.rst``, ``08_clean_signoff.rst``,
 ``09_three_path_floorplan.rst``, ``10_three_path_signoff.rst``, ``11_release_candidate.rst``,
 ``12_first_pass.rst``, ``13_release.rst``, ``14_clock_tree.rst``,
-``15_balanced_branch.rst``, ``16_record.rst``.
+``15_balanced_branch.rst``, ``16_record.rst``, ``17_release.rst``.

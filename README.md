@@ -2,15 +2,16 @@
 
 Chondrite-OFE is the epipolar optical-flow engine of an automotive camera SoC. It takes one pixel per cycle from the gather unit on a 900-bit valid/ready bus, computes the Hamming costs of 24 candidates along the pixel's epipolar line, aggregates them semi-globally along three paths (left, upper and upper-right), picks the best candidate with a subpixel fit, converts it to a flow vector, and falls back to the best local match where the result is not unique. Four camera streams interleave cycle by cycle. A 32-bit AHB-Lite slave on the 400 MHz fabric clock holds the per-stream penalties and thresholds. The block `chondrite_ofe` is closed flat on ASAP7 with M8 and M9 removed, at 1.0 GHz at SS (0.63 V, 100 C), with eight SRAM macros at `NUM_PATHS` = 3.
 
-<img src="runs/13_routed.png" width="420" alt="routed chondrite_ofe of release 1.0, one colour a unit, macros grey, with a legend">
+<img src="runs/17_routed.png" width="420" alt="routed chondrite_ofe of release 1.1, one colour a unit, macros grey, with a legend">
 
-**Release 1.0 is signed off.** The release run (run 13, `runs/13_release.rst`) built every stage from a clean checkout of commit 630f44b with `build/` empty, and `signoff run signoff/chondrite_ofe.toml --release` ended **SIGNOFF PASS** (29 checks passed; frozen, antenna, rebuilt, levels and faults have nothing to judge) with `signoff/pending` empty, after a record run that wrote `runs/signoff.csv`. Every own script passed. The release commit is c5ff7da, which differs from 630f44b only in `scripts/signoff.sh` (the record and release runs apart) and in documents and records.
+**Release 1.1 is signed off.** Its release run (run 17, `runs/17_release.rst`) built every stage from a clean checkout of commit 5262fb0 with `build/` empty, and `make signoff RELEASE=1` ran `signoff run signoff/chondrite_ofe.toml -j 8 --release` against the committed `runs/signoff.csv` of run 16: **SIGNOFF PASS** with 28 checks passed and the record check 16 of 16, `signoff/pending` empty, every own script passing, and every sign-off figure but the RTL simulation's run time equal to run 16's. The lock check was not applicable there, because the clone had no lock folder beside it; `signoff run --only lock` on the same clone with the lock beside it passed (3 of 3), and a checkout that has the lock beside it runs the check inside the full run (29 checks). Release 1.0 is commit c5ff7da (run 13).
 
 ## Releases
 
 | release | commit | run | verdict |
 |---|---|---|---|
 | 1.0 | c5ff7da | run 13 (`runs/13_release.rst`) | SIGNOFF PASS |
+| 1.1 | 5262fb0 | run 17 (`runs/17_release.rst`) | SIGNOFF PASS |
 
 A release's commit is named in the commit that follows it, and every release stays buildable from its commit.
 
@@ -18,15 +19,15 @@ A release's commit is named in the commit that follows it, and every release sta
 
 Release 1.0's RTL is that of commit 3fe9777. The outline was fixed from it at 50% starting utilization (cells, taps and macros over the core, 3:2): core 232.470 x 154.980 um, die 236.790 x 159.300 um, 37,720.6 um2. Release 1.1 changes only the path units (commit dbe3eb6), which register the first loop stage's controls in copies so that no register drives the whole 192-bit select, behind the same ports and behaviour, checked by the locked testbench in `tb/`. Its netlist is 1.8% larger and fits the frozen outline.
 
-## Release 1.1 in progress
+## Release 1.1
 
-Release 1.1 recovers hold cells, clock insertion and setup margin behind the same ports and function. Run 16 (`runs/16_record.rst`, flow of commit 0b233f3, RTL of dbe3eb6) built the stages from the clock tree on and ran `make signoff RECORD=1`: **SIGNOFF PASS** with 28 checks passed, `signoff/pending` empty and every own script passing, and its record is the committed `runs/signoff.csv`. Release 1.1 is not yet signed off: its release run, a clean checkout of the commit that holds this record built with `build/` empty and `make signoff RELEASE=1`, has not been run. Runs 14 and 15 (`runs/14_clock_tree.rst`, `runs/15_balanced_branch.rst`) failed sign-off on the `scan_en` slew at the clock-gate copies' SE pins, which run 16 repairs at global route and in the repair stage with the test inputs free.
+Release 1.1 recovers hold cells, clock insertion and setup margin behind the same ports and function. The clock gates stand at their registers as copies fed from the register tree, the candidate registers' branch is built to equal depth and clocked early against the mean, and the hold lost to routing is repaired on extracted parasitics with the smallest delay cell. Run 16 (`runs/16_record.rst`, flow of commit 0b233f3, RTL of dbe3eb6) was its record run and wrote `runs/signoff.csv`; run 17, the release run, repeated it from a clean checkout. Runs 14 and 15 (`runs/14_clock_tree.rst`, `runs/15_balanced_branch.rst`) failed sign-off on the `scan_en` slew at the clock-gate copies' SE pins, which run 16 repairs at global route and in the repair stage with the test inputs free.
 
 ## Targets and results
 
-Release 1.0's figures are from run 13, its release run, on commit 630f44b (release commit c5ff7da). Run 16's are from its record run and own scripts on the flow of commit 0b233f3 and are not yet a release.
+Release 1.0's figures are from run 13, its release run, on commit 630f44b (release commit c5ff7da). Release 1.1's are from run 17, its release run, on commit 5262fb0, and equal those of run 16, its record run.
 
-| target | limit | release 1.0 (run 13) | run 16 |
+| target | limit | release 1.0 (run 13) | release 1.1 (run 17) |
 |---|---|---|---|
 | setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 (job target +20 ps) | func +5.2 ps, shift +76.8 ps; TT func +106.2, FF +149.4 | func +63.9 ps, shift +205.1 ps; TT func +124.5, FF +151.5; TNS 0 |
 | hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 (job target +5 ps) | func +14.6 / +12.7 / +5.1 ps, shift +4.2 / +5.5 / +3.9 ps | func +20.3 / +13.6 / +9.1 ps, shift +10.6 / +13.6 / +9.1 ps |
@@ -46,23 +47,21 @@ Release 1.0's figures are from run 13, its release run, on commit 630f44b (relea
 | clock-pin slew at TT | at most 60 ps | 35.2 ps | 31.3 ps |
 | port registers against the mean arrival | 5% of the period | clk 34.1 ps (limit 50), hclk 6.8 ps (limit 125) | clk 21.6 ps (limit 50), hclk 7.1 ps (limit 125) |
 | slew, capacitance, fanout | Liberty's | none over | none over |
-| scan | 16 chains, full scan | 16 chains of 747, 748 and 364 flops, 1,414 bits shifted through | 16 chains, 1,433 bits shifted through |
+| scan | 16 chains, full scan | 16 chains of 747, 748 and 364 flops, 1,414 bits shifted through | 16 chains of 767, 768 and 364 flops, 1,433 bits shifted through |
 | coverage and mutants | sign-off's | 100% lines, 98.9% branches, mutants 100% | 100% lines, 98.9% branches, mutants 100% |
-| full sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars | SIGNOFF PASS (record run) |
+| full sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars | SIGNOFF PASS with the release bars |
 
 ## Closed and open
 
 Closed in release 1.0: the three-path floorplan of the plan (macros in their columns, each upper path's cells 99.9% inside its sandwich, output queue within 31.4 um of the flow pins), clock-pin slew, slew at scan inputs and in the selection unit, setup at SS, the reduced layer map, cell growth by stage, and the hand-off views with their own check.
 
-Met by run 16 for release 1.1, to be signed off by its release run: setup +63.9 ps at SS (target +20), hold at least +9.1 ps in both modes at every corner (target +5), clk insertion 263.8 ps (target 280) and skew 53.5 ps (target 60) at SS, SRAM-input hold cells 542 to 24, hold-cell area 491.9 to 267.9 um2, and the worst path's select fan-out (a select copy drives 32 pins against 385). The clock-tree architecture change had the plan's design review (Design review, review of the release 1.1 clock tree), whose three findings in the repair margins are answered there.
+Closed in release 1.1 (run 17): setup +63.9 ps at SS (target +20), hold at least +9.1 ps in both modes at every corner (target +5), clk insertion 263.8 ps (target 280) and skew 53.5 ps (target 60) at SS, SRAM-input hold cells 542 to 24, hold-cell area 491.9 to 267.9 um2, and the worst path's select fan-out (a select copy drives 32 pins against 385). The clock-tree architecture change had the plan's design review (Design review, review of the release 1.1 clock tree), whose three findings in the repair margins are answered there.
 
 Open:
 
-- The release run of release 1.1 (clean checkout, `make signoff RELEASE=1` against the committed record) has not been run.
-- Hold cells 4,010 and 267.9 um2 against at most 3,200 and 246 um2, and up to two on one input against one, after three attempts (runs 14, 15 and 16; the best count and area are run 16's). The candidate registers stand 12 to 24 ps ahead of the mean at FF, which leaves one delay cell on 912 inputs at the clock tree, and routing takes a few picoseconds more from about 700 of them. Scan hops run straight from flop to flop across gate copies (the output queue's entries alone take about 330), and the path units' write-data paths to their pending registers are short. Stitching chains by clock leaf and a second candidate-branch target for the inputs with two cells are the next steps.
-- The integration notes give release 1.0's figures, since they describe the released block; they are renewed with release 1.1's release run.
+- Hold cells 4,010 and 267.9 um2 against at most 3,200 and 246 um2, and up to two on one input against one, after three attempts (runs 14, 15 and 16; the best count and area are run 16's, which release 1.1 ships). The candidate registers stand 12 to 24 ps ahead of the mean at FF, which leaves one delay cell on 912 inputs at the clock tree, and routing takes a few picoseconds more from about 700 of them. Scan hops run straight from flop to flop across gate copies (the output queue's entries alone take about 330), and the path units' write-data paths to their pending registers are short. Stitching chains by clock leaf and a second candidate-branch target for the inputs with two cells are the next steps.
 - DRC is judged on the 77 of 384 windows that sign-off samples; LVS is a wire trace without device extraction; the SRAMs are black boxes with typical-only timing and stated power.
-- Placed cells are 72,685 in run 16 against the plan's 77,000 and the requirements' estimate of 50,000; nothing was padded or cut.
+- Placed cells are 72,685 in release 1.1 against the plan's 77,000 and the requirements' estimate of 50,000; nothing was padded or cut.
 
 Runs are recorded in `runs/`, with a table in `runs/index.rst`. Open sign-off items stand in `signoff/pending`, which is empty.
 
@@ -80,7 +79,7 @@ bash .ci/run
 
 It runs `make ci`: the bench, coverage and mutants through `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset simulation and its broken copy, the reduced-stack check and its self-test, the flow through global placement, the floorplan and scan check on the placed database and on a broken copy, the feed points against the floorplan's, and `signoff run --early` on the placed database. It takes about 11 minutes and ends with a line `N passed, N failed`.
 
-`make signoff` builds every stage to GDS and the hand-off views, runs the full `signoff run`, reads the worst setup and hold path of each mode from its reports (`make worst-paths`, kept in `build/signoff_logs/worst_paths.log`) and then runs the own scripts with their self-tests. `make signoff RECORD=1` does the same with `--record`, which renews `runs/signoff.csv` from that build, and the file is committed with the run's record. `make signoff RELEASE=1` runs with `--release` instead, which compares a build from a clean checkout with the committed `runs/signoff.csv`. It never writes the record, and it fails if the file differs from the commit. A whole run took 113 minutes at eight threads in run 13, which still had a record run ahead of the release run, on a machine shared for its first hour (79 minutes to GDS and views, 27 minutes for the two sign-off runs, 7 minutes of own scripts).
+`make signoff` builds every stage to GDS and the hand-off views, runs the full `signoff run`, reads the worst setup and hold path of each mode from its reports (`make worst-paths`, kept in `build/signoff_logs/worst_paths.log`) and then runs the own scripts with their self-tests. `make signoff RECORD=1` does the same with `--record`, which renews `runs/signoff.csv` from that build, and the file is committed with the run's record. `make signoff RELEASE=1` runs with `--release` instead, which compares a build from a clean checkout with the committed `runs/signoff.csv`. It never writes the record, and it fails if the file differs from the commit. A whole release run took 117 minutes at eight threads in run 17, alone on the machine (88 minutes to GDS and views, 19 minutes of sign-off, 10 minutes of own scripts).
 
 ## Building
 
