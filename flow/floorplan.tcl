@@ -1,4 +1,5 @@
 source $::env(FLOW_SCRIPTS)/setup.tcl
+source $::env(LEVEL_SETTINGS)
 set out $::env(STAGE_DIR)
 
 read_verilog $::env(SYNTH_NETLIST)
@@ -56,10 +57,8 @@ set core_height [expr {round($core_height / $row_height) * $row_height}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, taps about %.1f um2, computed core %.3f x %.3f um" $cell_area $macro_area $tap_estimate $core_width $core_height]
 
 # frozen outline
-# from the RTL freeze on, the core is the one that the computation above gave for the frozen netlist (4,305 sites by 574 rows).
+# from the RTL freeze on, the core is the one that the computation above gave for the level's frozen netlist.
 # a netlist whose computed core differs by more than 2% in area stops here, since the floorplan would then need a new decision.
-set frozen_width 232.470
-set frozen_height 154.980
 set drift [expr {abs($core_width * $core_height / ($frozen_width * $frozen_height) - 1.0)}]
 if {$drift > 0.02} {
     error [format "floorplan: computed core differs from the frozen outline by %.1f%%" [expr {100 * $drift}]]
@@ -87,9 +86,10 @@ make_tracks M6 -x_offset 0.012 -x_pitch 0.048 -y_offset 0.016 -y_pitch 0.064
 make_tracks M7 -x_offset 0.016 -x_pitch 0.064 -y_offset 0.016 -y_pitch 0.064
 
 # macro sandwiches
-# a bank column holds the 256x64 on top of the 256x128, with a row halo at each end. the u sandwich takes the west edge
-# and the ur sandwich the east edge, each a 36 um channel between its two columns, whose pins face the channel.
-# the centre between them holds the left path, selection, fallback, conversion and the output queue.
+# a bank column holds the 256x64 on top of the 256x128, with a row halo at each end. each sandwich is a channel between
+# its two columns, whose pins face the channel. the sandwiches are packed against the west and east edges in the level's
+# order, back to back at their pinless column sides with both halos between them, and the centre between the two packs
+# holds the left path, selection, fallback, conversion and the output queue.
 set core [$block getCoreArea]
 set core_left [expr {[$core xMin] / double($dbu)}]
 set core_bottom [expr {[$core yMin] / double($dbu)}]
@@ -98,8 +98,6 @@ set core_top [expr {[$core yMax] / double($dbu)}]
 set halo 2.0
 set wide_height 84.0
 set column_width 16.72
-set channel_width 36.0
-set sandwich_width [expr {2 * $column_width + $channel_width}]
 set south_band 10.0
 
 proc snap_up {value pitch} {
@@ -144,19 +142,33 @@ proc place_column {path bank x orientation} {
 
 set paths {}
 foreach inst $macros {
-    if {[regexp {(u_path_u[lr]?)\.} [$inst getName] -> path] && $path ni $paths} {
+    if {[regexp {^(.*u_path_u[lr]?)\.} [$inst getName] -> path] && $path ni $paths} {
         lappend paths $path
     }
 }
-if {[lsort $paths] ne {u_path_u u_path_ur}} {
-    error "floorplan: the plan has sandwiches for u_path_u and u_path_ur, the netlist has macros of [lsort $paths]"
+if {[lsort $paths] ne [lsort [lmap sandwich $sandwiches {lindex $sandwich 0}]]} {
+    error "floorplan: the level has sandwiches for [lsort [lmap sandwich $sandwiches {lindex $sandwich 0}]], the netlist has macros of [lsort $paths]"
 }
 set west $core_left
-place_column u_path_u 0 $west MY
-place_column u_path_u 1 [expr {$west + $column_width + $channel_width}] R0
-set east [expr {$core_right - $sandwich_width}]
-place_column u_path_ur 0 $east MY
-place_column u_path_ur 1 [expr {$east + $column_width + $channel_width}] R0
+set east $core_right
+set sandwich_left {}
+foreach sandwich $sandwiches {
+    lassign $sandwich path channel_width side
+    set sandwich_width [expr {2 * $column_width + $channel_width}]
+    if {$side eq "west"} {
+        set left $west
+        set west [expr {$left + $sandwich_width + 2 * $halo}]
+    } else {
+        set left [expr {$east - $sandwich_width}]
+        set east [expr {$left - 2 * $halo}]
+    }
+    dict set sandwich_left $path $left
+    place_column $path 0 $left MY
+    place_column $path 1 [expr {$left + $column_width + $channel_width}] R0
+}
+set centre_left [expr {$west - 2 * $halo}]
+set centre_right [expr {$east + 2 * $halo}]
+puts [format "floorplan: centre x %.3f to %.3f um (core), %.3f um wide" [expr {$centre_left - $core_left}] [expr {$centre_right - $core_left}] [expr {$centre_right - $centre_left}]]
 foreach inst $macros {
     if {[$inst getPlacementStatus] ne "FIRM"} {
         error "floorplan: macro [$inst getName] belongs to no sandwich"
@@ -231,7 +243,7 @@ for {set bit 600} {$bit < 900} {incr bit} {
 }
 set_io_pin_constraint -region [bottom_region 12 20] -pin_names $names
 
-# flow output over the east half of the centre, ahb-lite over the u sandwich
+# flow output over the level's share of the centre, ahb-lite over the westmost sandwich
 set flow_names {}
 set ahb_names {}
 foreach port [$block getBTerms] {
@@ -243,13 +255,13 @@ foreach port [$block getBTerms] {
         lappend ahb_names $name
     }
 }
-set centre_left [expr {$core_left + $sandwich_width}]
-set centre_right [expr {$core_right - $sandwich_width}]
-set flow_left [expr {($centre_left + $centre_right) / 2}]
+lassign $flow_span flow_from flow_to
+set flow_left [expr {$centre_left + $flow_from * ($centre_right - $centre_left)}]
+set flow_right [expr {$centre_left + $flow_to * ($centre_right - $centre_left)}]
 # the flow pins are spread evenly, in bit order, over their span, because the pin placer packs them into its west end
 # before any cell has a place, and the output queue then spreads east of them
 set flow_names [lsort -dictionary $flow_names]
-set flow_step [expr {($centre_right - $flow_left - 2.0) / ([llength $flow_names] - 1)}]
+set flow_step [expr {($flow_right - $flow_left - 2.0) / ([llength $flow_names] - 1)}]
 set index 0
 foreach name $flow_names {
     set layer [expr {$index % 2 ? "M5" : "M3"}]
@@ -259,7 +271,9 @@ foreach name $flow_names {
     place_pin -pin_name $name -layer $layer -location [list $x [expr {$die_height - 0.05}]] -force_to_die_boundary
     incr index
 }
-set_io_pin_constraint -region [format "top:%.3f-%.3f" $core_left [expr {$core_left + $sandwich_width}]] -pin_names $ahb_names
+set west_sandwich [lindex $sandwiches 0]
+set west_sandwich_right [expr {[dict get $sandwich_left [lindex $west_sandwich 0]] + 2 * $column_width + [lindex $west_sandwich 1]}]
+set_io_pin_constraint -region [format "top:%.3f-%.3f" $core_left $west_sandwich_right] -pin_names $ahb_names
 
 # test ports on the short edges, on m6 above the bank columns
 # chains start in the south band, so the scan inputs sit low on the west edge, and the fabric chain's input high by the register file

@@ -1,4 +1,5 @@
 source $::env(FLOW_SCRIPTS)/setup.tcl
+source $::env(LEVEL_SETTINGS)
 set out $::env(STAGE_DIR)
 
 read_db $::env(FLOORPLAN_DB)
@@ -13,7 +14,7 @@ set_wire_estimates
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set fences {}
-foreach path {u_path_u u_path_ur} {
+foreach path [lmap sandwich $sandwiches {lindex $sandwich 0}] {
     set columns {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock] && [string match ${path}.* [$inst getName]]} {

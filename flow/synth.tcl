@@ -4,17 +4,20 @@ set out $::env(STAGE_DIR)
 set libs $::env(LIB_DIR)
 set design_json $::env(DESIGN_JSON)
 
-# sources from the design description
+# sources and defines from the design description
+package require json
 set channel [open $design_json r]
-set description [read $channel]
+set description [json::json2dict [read $channel]]
 close $channel
-if {![regexp {"files"\s*:\s*\[([^\]]*)\]} $description -> file_list]} {
-    error "synth: no file list in $design_json"
-}
-set sources [regexp -all -inline {"[^"]+"} $file_list]
-set sources [lmap source $sources {string trim $source \"}]
+set sources [dict get $description files]
 if {![llength $sources]} {
     error "synth: empty file list in $design_json"
+}
+set define_args {}
+if {[dict exists $description defines]} {
+    dict for {name value} [dict get $description defines] {
+        lappend define_args -D $name=$value
+    }
 }
 
 # kit cells and macros as black boxes
@@ -25,7 +28,7 @@ foreach lib $corner_libs {
 read_liberty -lib $libs/fakeram_256x128.lib
 read_liberty -lib $libs/fakeram_256x64.lib
 
-read_slang --keep-hierarchy --top chondrite_ofe {*}$sources
+read_slang --keep-hierarchy --top chondrite_ofe {*}$define_args {*}$sources
 hierarchy -check -top chondrite_ofe
 
 # generic synthesis, hierarchy kept for the unit report

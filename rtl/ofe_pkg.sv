@@ -1,7 +1,12 @@
 package ofe_pkg;
 
   // sizing
+  // the released level has three paths, and a build sets OFE_NUM_PATHS to 4 for the four-path level
+`ifdef OFE_NUM_PATHS
+  localparam int NUM_PATHS = `OFE_NUM_PATHS;
+`else
   localparam int NUM_PATHS = 3;
+`endif
   localparam int NUM_STREAMS = 4;
   localparam int NUM_CAND = 24;
   localparam int NUM_LOCAL = 9;

@@ -12,6 +12,24 @@ proc fail {message} {
 
 read_db $::env(CHECK_DB)
 set stage $::env(CHECK_STAGE)
+set level $::env(CHECK_LEVEL)
+
+# the plan's sandwiches by level, west to east as packed: path instance, channel width in um, core edge
+# and the share of the centre's width under the flow pins
+set plans {
+    chondrite_ofe {
+        sandwiches {{u_path_u 36.0 west} {u_path_ur 36.0 east}}
+        flow {0.5 1.0}
+    }
+    chondrite_ofe_p4 {
+        sandwiches {{gen_up_left.u_path_ul 42.0 west} {u_path_u 36.0 west} {u_path_ur 36.0 east}}
+        flow {0.0 1.0}
+    }
+}
+if {![dict exists $plans $level]} {
+    error "check_floorplan: no plan for level $level"
+}
+set sandwiches [dict get $plans $level sandwiches]
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
@@ -85,7 +103,6 @@ if {$stage eq "global_place" && abs($utilization - 50.0) > 3.0} {
 # the lower macro takes the first step of the macro grid that leaves at least a 10 um south band under its halo,
 # and the grid is the least common multiple of the row height and the m4 pitch, so that the macro pins lie on the tracks.
 set halo 2.0
-set channel 36.0
 set south_band 10.0
 set wide_master [[ord::get_db] findMaster fakeram_256x128]
 set narrow_master [[ord::get_db] findMaster fakeram_256x64]
@@ -104,14 +121,34 @@ set row_height [$site getHeight]
 set m4_pitch [[$tech findLayer M4] getPitch]
 set macro_grid [microns [expr {$row_height * $m4_pitch / [gcd $row_height $m4_pitch]}]]
 
-set sandwich_width [expr {2 * $column_width + $channel}]
-set sandwich_left [dict create u_path_u 0.0 u_path_ur [expr {$core_width - $sandwich_width}]]
+# sandwiches are packed against their edge, back to back with both halos between them
+set sandwich_left {}
+set sandwich_width {}
+set channel_of {}
+set west 0.0
+set east $core_width
+foreach sandwich $sandwiches {
+    lassign $sandwich path channel side
+    set width [expr {2 * $column_width + $channel}]
+    if {$side eq "west"} {
+        set left $west
+        set west [expr {$left + $width + 2 * $halo}]
+    } else {
+        set left [expr {$east - $width}]
+        set east [expr {$left - 2 * $halo}]
+    }
+    dict set sandwich_left $path $left
+    dict set sandwich_width $path $width
+    dict set channel_of $path $channel
+}
+set centre_left [expr {$west - 2 * $halo}]
+set centre_right [expr {$east + 2 * $halo}]
 set wide_y [expr {ceil(($south_band + $halo) / $macro_grid - 1e-9) * $macro_grid}]
 # the upper macro stands five m4 pitches above the lower one, clear of its obstruction
 set narrow_y [expr {$wide_y + $wide_height + 5 * [microns $m4_pitch]}]
 set band_bottom [expr {$wide_y - $halo}]
 set band_top [expr {$narrow_y + $narrow_height + $halo}]
-report [format "column %.2f um, channel %.2f um, sandwich %.2f um, halo %.1f um" $column_width $channel $sandwich_width $halo]
+report [format "column %.2f um, halo %.1f um, centre x %.3f to %.3f um" $column_width $halo $centre_left $centre_right]
 report [format "macro grid %.2f um, 256x128 at y %.3f, 256x64 at y %.3f, column band y %.3f to %.3f um" $macro_grid $wide_y $narrow_y $band_bottom $band_top]
 if {$band_top > $core_height} {
     fail "the column band leaves the core"
@@ -119,8 +156,8 @@ if {$band_top > $core_height} {
 set expected_x {}
 dict for {path left} $sandwich_left {
     dict set expected_x $path 0 $left
-    dict set expected_x $path 1 [expr {$left + $column_width + $channel}]
-    report [format "%s sandwich x %.3f to %.3f um, bank 0 at %.3f (MY), bank 1 at %.3f (R0)" $path $left [expr {$left + $sandwich_width}] $left [dict get $expected_x $path 1]]
+    dict set expected_x $path 1 [expr {$left + $column_width + [dict get $channel_of $path]}]
+    report [format "%s sandwich x %.3f to %.3f um, channel %.2f um, bank 0 at %.3f (MY), bank 1 at %.3f (R0)" $path $left [expr {$left + [dict get $sandwich_width $path]}] [dict get $channel_of $path] $left [dict get $expected_x $path 1]]
 }
 
 # macro columns
@@ -128,7 +165,7 @@ dict for {path left} $sandwich_left {
 set found {}
 foreach inst $macros {
     set name [$inst getName]
-    if {![regexp {^(u_path_u[lr]?)\.u_bank([01])_(wide|narrow)\.u_macro$} $name -> path bank kind] || ![dict exists $sandwich_left $path]} {
+    if {![regexp {^(.*u_path_u[lr]?)\.u_bank([01])_(wide|narrow)\.u_macro$} $name -> path bank kind] || ![dict exists $sandwich_left $path]} {
         fail "macro $name belongs to no sandwich of the plan"
         continue
     }
@@ -199,7 +236,7 @@ if {$stage ne "global_place"} {
 # the sandwich is the column band, since the south band and the north band belong to other units.
 foreach path [dict keys $sandwich_left] {
     set left [dict get $sandwich_left $path]
-    set right [expr {$left + $sandwich_width}]
+    set right [expr {$left + [dict get $sandwich_width $path]}]
     set total 0.0
     set inside 0.0
     foreach inst $cells {
@@ -220,16 +257,18 @@ foreach path [dict keys $sandwich_left] {
 }
 
 # region densities
-set centre_left $sandwich_width
-set centre_right [expr {$core_width - $sandwich_width}]
-set ur_left [dict get $sandwich_left u_path_ur]
-set regions [list \
-    "south band" [list 0.0 0.0 $core_width $band_bottom] \
-    "U channel" [list $column_width $band_bottom [expr {$column_width + $channel}] $band_top] \
-    "UR channel" [list [expr {$ur_left + $column_width}] $band_bottom [expr {$ur_left + $column_width + $channel}] $band_top] \
-    "centre" [list $centre_left $band_bottom $centre_right $core_height] \
-    "north band over U" [list 0.0 $band_top $sandwich_width $core_height] \
-    "north band over UR" [list $ur_left $band_top $core_width $core_height]]
+proc path_label {path} {
+    return [string toupper [string range [lindex [split $path .] end] 7 end]]
+}
+set regions [list "south band" [list 0.0 0.0 $core_width $band_bottom]]
+dict for {path left} $sandwich_left {
+    set channel_left [expr {$left + $column_width}]
+    lappend regions "[path_label $path] channel" [list $channel_left $band_bottom [expr {$channel_left + [dict get $channel_of $path]}] $band_top]
+}
+lappend regions "centre" [list $centre_left $band_bottom $centre_right $core_height]
+dict for {path left} $sandwich_left {
+    lappend regions "north band over [path_label $path]" [list $left $band_top [expr {$left + [dict get $sandwich_width $path]}] $core_height]
+}
 foreach {region window} $regions {
     set area 0.0
     foreach inst $cells {
@@ -242,10 +281,12 @@ foreach {region window} $regions {
 
 # pins by side and layer
 set slot_width [expr {[$core dx] / 33.0}]
+set west_path [lindex $sandwiches 0 0]
+lassign [dict get $plans $level flow] flow_from flow_to
 set groups [dict create \
     candidate {side south layers {M3 M5}} \
-    ahb [list side north layers {M3 M5} left 0.0 right $sandwich_width] \
-    flow [list side north layers {M3 M5} left [expr {$core_width / 2.0}] right $centre_right] \
+    ahb [list side north layers {M3 M5} left 0.0 right [dict get $sandwich_width $west_path]] \
+    flow [list side north layers {M3 M5} left [expr {$centre_left + $flow_from * ($centre_right - $centre_left)}] right [expr {$centre_left + $flow_to * ($centre_right - $centre_left)}]] \
     test {side west layers {M6}} \
     scan_out {side east layers {M6}}]
 set pin_spans {}

@@ -4,13 +4,15 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-out=build/reset_x
+design=${DESIGN_JSON:-design.json}
+out=${RESET_X_DIR:-build/flow/reset_x}
 mode=${1:-}
 mkdir -p $out
-files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $design)
+defines=$(python3 -c 'import json, sys; print(" ".join(f"-D {name}={value}" for name, value in json.load(open(sys.argv[1])).get("defines", {}).items()))' $design)
 
 if [ "$mode" = "--broken" ]; then
-    out=build/reset_x/broken
+    out=$out/broken
     mkdir -p $out
     sed 's/flow_valid <= 1.b0;/flow_valid <= flow_valid;/' rtl/ofe_output.sv > $out/ofe_output.sv
     if cmp -s rtl/ofe_output.sv $out/ofe_output.sv; then
@@ -23,7 +25,7 @@ fi
 # elaborate with yosys, since icarus lacks some of the rtl's forms
 cat > $out/elaborate.ys <<SCRIPT
 read_verilog -lib tests/cases/icg_model.v tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v
-read_slang $files --top chondrite_ofe
+read_slang $defines $files --top chondrite_ofe
 hierarchy -top chondrite_ofe
 proc
 bwmuxmap

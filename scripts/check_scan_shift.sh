@@ -8,7 +8,7 @@ cd "$(dirname "$0")/.."
 database=$1
 chains=$2
 mode=${3:-}
-out=build/scan_shift${mode:+/broken}
+out=${SCAN_SHIFT_DIR:-build/flow/scan_shift}${mode:+/broken}
 mkdir -p $out
 libs=build/stack/lib
 kit=$FLOW_HOME/platforms/asap7

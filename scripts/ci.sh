@@ -1,9 +1,9 @@
 #!/usr/bin/env bash
-# every check that continuous integration runs, one line each
+# every check that continuous integration runs, one line each, for each level named
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-config=signoff/chondrite_ofe.toml
+levels=${*:-chondrite_ofe}
 passed=0
 failed=0
 
@@ -23,30 +23,33 @@ step() {
     fi
 }
 
-
 # reduced stack and its check, which must reject the kit's own views
 # signoff's configuration names the derived files, so the stack comes first
 step stack make check-stack check-stack-selftest
 
-# function: lock, design, bench, coverage and mutants
-step function signoff run $config --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function
+for level in $levels; do
+    config=signoff/$level.toml
+    flow=$(make -s --no-print-directory LEVEL=$level print-build)
 
-# four-state reset simulation, and its run on a broken copy
-step reset_x make check-reset-x check-reset-x-selftest
+    # function: lock, design, bench, coverage and mutants
+    step $level.function signoff run $config --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function_$level
 
+    # four-state reset simulation, and its run on a broken copy
+    step $level.reset_x make LEVEL=$level check-reset-x check-reset-x-selftest
 
-# flow through global placement with its own checks
-step flow make global_place
+    # flow through global placement with its own checks
+    step $level.flow make LEVEL=$level global_place
 
-# floorplan and scan targets on the placed database, and on a broken copy
-step floorplan make check-floorplan CHECK_DB=build/flow/global_place/chondrite_ofe.odb CHECK_STAGE=global_place
-step floorplan_selftest make check-floorplan-selftest
+    # floorplan and scan targets on the placed database, and on a broken copy
+    step $level.floorplan make LEVEL=$level check-floorplan CHECK_DB=$flow/global_place/chondrite_ofe.odb CHECK_STAGE=global_place
+    step $level.floorplan_selftest make LEVEL=$level check-floorplan-selftest
 
-# feed points in the sign-off configuration against the floorplan's, and a moved point
-step power_sources make check-power-sources check-power-sources-selftest
+    # feed points in the sign-off configuration against the floorplan's, and a moved point
+    step $level.power_sources make LEVEL=$level check-power-sources check-power-sources-selftest
 
-# constraints and taps on the placed database
-step early signoff run $config --early build/flow/global_place/chondrite_ofe.odb -j 8 --out build/signoff/ci_early
+    # constraints and taps on the placed database
+    step $level.early signoff run $config --early $flow/global_place/chondrite_ofe.odb -j 8 --out build/signoff/ci_early_$level
+done
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -3,7 +3,10 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-config=signoff/chondrite_ofe.toml
+level=${LEVEL:-chondrite_ofe}
+config=${CONFIG:-signoff/$level.toml}
+flow=${FLOW_BUILD:-build/flow}
+logs=build/signoff_logs/$level
 record=${RECORD:-0}
 release=${RELEASE:-0}
 
@@ -20,8 +23,8 @@ start_all=$(date +%s)
 step() {
     local name=$1
     shift
-    local log=build/signoff_logs/$name.log
-    mkdir -p build/signoff_logs
+    local log=$logs/$name.log
+    mkdir -p $logs
     local start=$(date +%s)
     if "$@" > "$log" 2>&1; then
         passed=$((passed + 1))
@@ -38,7 +41,7 @@ record_as_committed() {
 }
 
 # every stage to gds
-step build make gds views
+step build make LEVEL=$level gds views
 
 # the sign-off command, every check
 # RECORD=1 renews runs/signoff.csv from this build, to be committed with the run's record.
@@ -53,15 +56,15 @@ else
 fi
 
 # worst paths of each mode from sign-off's reports, for the run record
-step worst_paths make worst-paths worst-paths-selftest
+step worst_paths make LEVEL=$level worst-paths worst-paths-selftest
 
 # own scripts on the final design
-step reset_x make check-reset-x check-reset-x-selftest
-step scan_shift make check-scan-shift check-scan-shift-selftest SCAN_DB=build/flow/final/chondrite_ofe.odb
-step layout make check-layout check-layout-selftest
-step floorplan make check-floorplan CHECK_DB=build/flow/place/chondrite_ofe.odb CHECK_STAGE=place
-step views make check-views check-views-selftest
-step cells make cell-report count-cells-selftest
+step reset_x make LEVEL=$level check-reset-x check-reset-x-selftest
+step scan_shift make LEVEL=$level check-scan-shift check-scan-shift-selftest SCAN_DB=$flow/final/chondrite_ofe.odb
+step layout make LEVEL=$level check-layout check-layout-selftest
+step floorplan make LEVEL=$level check-floorplan CHECK_DB=$flow/place/chondrite_ofe.odb CHECK_STAGE=place
+step views make LEVEL=$level check-views check-views-selftest
+step cells make LEVEL=$level cell-report count-cells-selftest
 
 echo "signoff: $(( $(date +%s) - start_all )) s"
 echo "$passed passed, $failed failed"
