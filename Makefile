@@ -24,10 +24,10 @@ export QT_QPA_PLATFORM := offscreen
 STAGE_ENV = STACK_DIR=$(STACK) LIB_DIR=$(LIBS) FLOW_DIR=$(BUILD) FLOW_SCRIPTS=flow CONSTRAINTS_DIR=constraints LEVEL_SETTINGS=$(LEVEL_SETTINGS)
 
 # a stage reruns only when the md5 of its inputs changes
+# the new stamp has a name of its own, so that two levels built side by side can share the stack's
 define content_stamp
 	@mkdir -p $(@D)
-	@md5sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; md5sum $(filter-out FORCE,$^) > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # run a stage with its own log and wall time

@@ -1,34 +1,32 @@
 #!/usr/bin/env bash
 # every check that continuous integration runs, one line each, for each level named
+# the levels run side by side after the shared stack, each with its own build folder and logs
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 levels=${*:-chondrite_ofe}
-passed=0
-failed=0
+mkdir -p build/ci
 
+# each step's verdict also goes to a results file of its own, which the summary counts
 step() {
     local name=$1
     shift
     local log=build/ci/$name.log
-    mkdir -p build/ci
     local start=$(date +%s)
     if "$@" > "$log" 2>&1; then
-        passed=$((passed + 1))
         echo "PASS $name ($(( $(date +%s) - start )) s)"
+        echo "$name pass" > build/ci/$name.result
     else
-        failed=$((failed + 1))
         echo "FAIL $name ($(( $(date +%s) - start )) s)"
+        echo "$name fail" > build/ci/$name.result
         tail -25 "$log"
     fi
 }
 
-# reduced stack and its check, which must reject the kit's own views
-# signoff's configuration names the derived files, so the stack comes first
-step stack make check-stack check-stack-selftest
-
-for level in $levels; do
-    config=signoff/$level.toml
+level_steps() {
+    local level=$1
+    local config=signoff/$level.toml
+    local flow
     flow=$(make -s --no-print-directory LEVEL=$level print-build)
 
     # function: lock, design, bench, coverage and mutants
@@ -49,7 +47,24 @@ for level in $levels; do
 
     # constraints and taps on the placed database
     step $level.early signoff run $config --early $flow/global_place/chondrite_ofe.odb -j 8 --out build/signoff/ci_early_$level
+}
+
+# reduced stack and its check, which must reject the kit's own views
+# signoff's configuration names the derived files, so the stack comes first
+rm -f build/ci/*.result
+step stack make check-stack check-stack-selftest
+
+for level in $levels; do
+    level_steps $level > build/ci/$level.steps.txt &
+done
+wait
+for level in $levels; do
+    cat build/ci/$level.steps.txt
 done
 
+# a step that reported nothing counts as failed
+expected=$((1 + 7 * $(echo $levels | wc -w)))
+passed=$(cat build/ci/*.result | grep -c ' pass$')
+failed=$((expected - passed))
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
