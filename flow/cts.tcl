@@ -1,6 +1,7 @@
 source $::env(FLOW_SCRIPTS)/setup.tcl
 source $::env(FLOW_SCRIPTS)/backend.tcl
 set out $::env(STAGE_DIR)
+file delete $out/electrical.txt
 
 read_db $::env(PLACE_DB)
 set_repair_dont_use
