@@ -8,9 +8,11 @@ before the RTL. The floorplan of the three-path build was reviewed once more
 after run 08, from the requirements and the plan with run 08's figures, and
 the plan was changed before run 09. The clock tree and repair margins of
 release 1.1 were reviewed from the requirements and the plan as run 15 built
-them. The last column names the bench run,
-check or flow run that covers the finding. Bench runs are named by their
-``+test=`` argument.
+them. The plan of the four-path derivative was reviewed before the level's
+first build, from the requirements, the plan, the specification's limits of
+the level and release 1.1's records and floorplan script. The last column
+names the bench run, check or flow run that covers the finding. Bench runs
+are named by their ``+test=`` argument.
 
 First review
 ------------
@@ -255,3 +257,83 @@ the plan's own numbers, and three in the repair margins.
        tree and global route.
      - functional pass's routed setup against its input, run 15 (54.5 to
        54.6 ps)
+
+Review of the four-path derivative
+----------------------------------
+
+The review checked the derivative against its budgets, the specification's
+limits and the mode changes. It found that the UL path's crossing to
+selection, the four-path sum, the left-path loop, IR drop, strap share, pin
+counts and the run table, whose rows are kept by level, hold. It found five
+faults in the outline, the limits and the budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The released level's limits hold its frozen outline as a die-area
+       goal, and the derivative's limits held none. The derivative's outline
+       was then the one target that the project could move without a check
+       failing.
+     - high
+     - The first synthesis at four paths (run 18) fixes the outline, a die of
+       277.074 x 186.030 um. Its area joins the specification's limits of
+       the level as a goal, and until then the level's sign-off
+       configuration holds the same goal of 51,544 to 51,545 um2.
+     - sign-off's goals check, which passes the die area; the utilization
+       check, which measures 50% on the derivative
+   * - D2
+     - The plan took run 01's core plus 1.3%, 267 x 178 um. The released
+       rule counts about 11,650 um2 of cells, 12,641 um2 of macros and
+       250 um2 of taps, which need about 49,100 um2 of core (about 271 x
+       181 um) at 50%. At 267 x 178 um the utilization is 51.6%, outside the
+       utilization check's band of one point. The three sandwiches and the
+       two halos between UL and U take 218.3 um, so the planned core left
+       48.7 um for the centre, not the 53 um that the plan gave it.
+     - medium
+     - The outline comes from the released rule on the first synthesis at
+       four paths. The centre is the core width less 218.32 um and the north
+       band the core height less the columns (run 18: a core of 272.754 x
+       181.710 um, a centre of 54.434 um and a north band of 40.51 um).
+     - floorplan stage, which prints the computed core (run 18: 272.754 x
+       181.710 um); utilization and floorplan checks on the derivative's
+       floorplan and placed databases, the floorplan check in CI at both
+       levels
+   * - D3
+     - The lock check wants an equal copy of every locked file. Until the
+       derivative's limits landed, CI's lock check failed at both levels. A
+       checkout of release 1.1 with the later lock beside it also fails the
+       lock check, which a full run of that checkout includes.
+     - medium
+     - The limits of the derivative are copied in by a landing of their
+       own, ahead of every other change for the level. A release is
+       reproduced with the lock of its own time, as run 17 was.
+     - CI's lock check on the first landing that holds the copy
+   * - D4
+     - Run 01's 14,074 flops at four paths already held UL's 2,596, and the
+       plan added UL again, for 16,900 flops. Release 1.1 has 11,879 scan
+       flops, so four paths have about 14,500, and 15 ``clk`` chains of
+       about 940.
+     - low
+     - The budget is about 14,500 flops, 15 ``clk`` chains of about 940 and
+       the ``hclk`` chain of 364. Run 18 has 14,582 scan flops, which make
+       15 ``clk`` chains of 947 or 948.
+     - scan shift simulation, which reports the derivative's chain lengths
+   * - D5
+     - Release 1.1's ``clk`` tree (263.8 ps of insertion and 53.5 ps of skew
+       at SS) scaled to a die 17% wider gives about 309 ps and 63 ps,
+       against targets of 300 ps and 60 ps, before the 22% more sinks of the
+       plan.
+     - low
+     - The targets stay. The tree is planned for the larger die, with the
+       trunk from the ``clk`` pin to the core centre, one more balanced
+       level and the clock-gate copies as released, and is judged at the
+       derivative's first tree stage.
+     - clock-tree check, which reports insertion and skew at SS on the
+       derivative; arrival by branch at the tree stage and at sign-off

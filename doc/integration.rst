@@ -6,6 +6,11 @@ die is 236.790 x 159.300 um (outline fixed in run 06) and its top layer is
 M7. It has two asynchronous clock domains, one supply pair and no shape above
 M7. The behaviour at the ports is defined in the interface specification.
 
+These notes describe the released level, built at three aggregation paths.
+The same RTL is also delivered at four paths as the level
+``chondrite_ofe_p4``, on a larger die. How the two are told apart is given
+under Four-path derivative.
+
 Pins
 ----
 
@@ -304,3 +309,59 @@ pins and taps is written to ``build/flow/final/chondrite_ofe_power.v``.
 
 ``make check-views`` loads the views with a short script of the project's
 own.
+
+Four-path derivative
+--------------------
+
+The derivative ``chondrite_ofe_p4`` adds the UL aggregation path and its four
+macros. Its ports, clocks, resets, modes, port budgets, uncertainties and
+test structure are those given above. Its views carry the same module, cell
+and library names as the released level's (``chondrite_ofe``,
+``chondrite_ofe_ss`` and so on), so the two levels are told apart by the
+items below.
+
+========================  ============================================  ==============================================
+item                      ``chondrite_ofe``                             ``chondrite_ofe_p4``
+========================  ============================================  ==============================================
+``ID`` register (0x000)   0x0FE0_0103                                   0x0FE0_0104
+die (um)                  236.790 x 159.300 (37,720.6 um2)              277.074 x 186.030 (51,544.1 um2)
+macros                    4 ``fakeram_256x128``, 4 ``fakeram_256x64``   6 ``fakeram_256x128``, 6 ``fakeram_256x64``
+views                     ``build/flow/views/``                         ``build/flow_p4/views/``
+netlist with supply pins  ``build/flow/final/chondrite_ofe_power.v``    ``build/flow_p4/final/chondrite_ofe_power.v``
+feed points               ``signoff/chondrite_ofe.power.toml``          ``signoff/chondrite_ofe_p4.power.toml``
+========================  ============================================  ==============================================
+
+The low byte of ``ID`` is ``NUM_PATHS`` (interface specification, Registers).
+``make LEVEL=chondrite_ofe_p4 views`` writes the derivative's views under
+the same file names as the released level's, so the SoC must take every view
+of one level from that level's folder and never mix the two.
+
+The derivative's core is 272.754 x 181.710 um, placed 2.16 um (eight rows)
+inside the die on every side, and its top layer is M7. The pins keep the
+released edges and layers. The candidate bus, ``clk`` and ``rst_n`` are on
+the south edge, the flow output and AHB-Lite on the north edge, the test
+inputs on the west edge and ``scan_out`` on the east edge. In die
+coordinates the spans are:
+
+==================  =====  ======  ==================
+interface           edge   layers  span (um)
+==================  =====  ======  ==================
+candidate k         south  M3, M5  slot of candidate k
+pixel and control   south  M3, M5  x 101.34 to 175.73
+flow output         north  M3, M5  x 151.04 to 205.47
+AHB-Lite            north  M3, M5  x 2.16 to 77.60
+scan inputs         west   M6      y 2.16 to 42.16
+test control        west   M6      y 143.87 to 183.87
+scan outputs        east   M6      whole edge
+==================  =====  ======  ==================
+
+Slot s spans x = 2.16 + 8.265 s to 2.16 + 8.265 (s + 1), and candidate k
+uses slot k below 12 and slot k + 9 from 12 on, as released. The AHB-Lite
+pins lie over the UL sandwich at the west edge and the flow pins over the
+whole centre.
+
+The derivative has not been routed or signed off yet. Its timing models,
+clock tree delays, port-register spread, IR drop and power are therefore not
+given, and every such figure above belongs to the released level. From the
+14,582 scan flops of its first synthesis, its 15 core chains are planned at
+947 or 948 flops and the fabric chain at 364.

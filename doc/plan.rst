@@ -11,7 +11,9 @@ match where the result is not unique or too costly. The block
 ``chondrite_ofe`` is closed flat on ASAP7 with M8 and M9 removed, at 1.0 GHz
 at the slow corner (SS, 0.63 V, 100 C). What is seen at the ports and
 registers is specified in the interface specification. This document adds the
-pipeline, memories, clocking, test structure, floorplan and power grid.
+pipeline, memories, clocking, test structure, floorplan and power grid. The
+same RTL is also built at four paths as the level ``chondrite_ofe_p4``, which
+is described under Four-path derivative.
 
 Pipeline
 --------
@@ -350,12 +352,12 @@ about 200 um2 of taps) that is a core of 232.470 x 154.980 um (4,305 sites by
 eight rows on every side. The floorplan script keeps these figures fixed and
 stops if a later netlist would need a core more than 2% larger or smaller.
 
-The block is built at ``NUM_PATHS`` = 3, so two macro sandwiches hold the
-eight macros, U at the west edge and UR at the east edge. Data flows from the
-candidate pins on the south edge through the cost units, then north through
-the three paths side by side, to the selection and the output queue under the
-flow pins on the north edge. Coordinates in this section are in um from the
-lower-left corner of the core.
+The released level is built at ``NUM_PATHS`` = 3, so two macro sandwiches
+hold the eight macros, U at the west edge and UR at the east edge. Data flows
+from the candidate pins on the south edge through the cost units, then north
+through the three paths side by side, to the selection and the output queue
+under the flow pins on the north edge. Coordinates in this section are in um
+from the lower-left corner of the core.
 
 ==================  =====================  ===================================================
 region              extent (um)            contents
@@ -387,18 +389,22 @@ A bank column stacks a ``fakeram_256x64`` (42 um tall) on a
 a 2 um halo. Bank 0's column is mirrored so that its pins face east into the
 channel, and bank 1's column faces west.
 
-=====  ====  =========  ===========
-path   bank  x (um)     orientation
-=====  ====  =========  ===========
-U      0     0.000      MY
-U      1     52.704     R0
-UR     0     163.026    MY
-UR     1     215.730    R0
-=====  ====  =========  ===========
+=====  ====  ==================  ======================  ===========
+path   bank  ``chondrite_ofe``,  ``chondrite_ofe_p4``,   orientation
+             x (um)              x (um)
+=====  ====  ==================  ======================  ===========
+UL     0     not built           0.000                   MY
+UL     1     not built           58.698                  R0
+U      0     0.000               79.434                  MY
+U      1     52.704              132.138                 R0
+UR     0     163.026             203.310                 MY
+UR     1     215.730             256.014                 R0
+=====  ====  ==================  ======================  ===========
 
 The x positions follow from the column and channel widths and are snapped
-down to the 0.054 um site grid, which puts U bank 1 at 52.704 um rather than
-52.72 um. Every 256x128 sits at y 12.96 um and every 256x64 at y 97.20 um.
+down to the 0.054 um site grid, which puts the released level's U bank 1 at
+52.704 um rather than 52.72 um. Every 256x128 sits at y 12.96 um and every
+256x64 at y 97.20 um.
 
 The macros' signal pins lie on M4 at 0.060 um plus multiples of 0.288 um from
 the macro origin, and the M4 tracks at 0.012 um plus multiples of 0.048 um.
@@ -581,3 +587,237 @@ with M9 and V9, and the kit's DRC deck reads Pad (GDS 96/0) straight from the
 GDS, so the decks are unchanged. Every stage and sign-off reads the copy.
 Signals and clocks route on M2 to M7. Cells are LVT, with SLVT only where LVT
 cannot close a path, on at most 32% of the cells.
+
+Four-path derivative
+--------------------
+
+The level ``chondrite_ofe_p4`` builds the same RTL at ``NUM_PATHS`` = 4
+(left, UL, U and UR) with six ``fakeram_256x128`` and six ``fakeram_256x64``,
+on an outline of its own. Its function is that of the released level with one
+more aggregation path, behind the same ports, clocks, modes, constraints,
+corners, margins and scan architecture. Both levels are built, signed off
+and released from one commit.
+
+======================  ===================================  ======================================
+item                    ``chondrite_ofe``                    ``chondrite_ofe_p4``
+======================  ===================================  ======================================
+state                   released (release 1.1)               derivative
+paths                   3 (left, U, UR)                      4 (left, UL, U, UR)
+macros                  8                                    12
+``ID`` register         0x0FE0_0103                          0x0FE0_0104
+design description      ``design.json``                      ``designs/chondrite_ofe_p4.json``
+sign-off configuration  ``signoff/chondrite_ofe.toml``       ``signoff/chondrite_ofe_p4.toml``
+flow settings           ``flow/levels/chondrite_ofe.tcl``    ``flow/levels/chondrite_ofe_p4.tcl``
+build folder            ``build/flow``                       ``build/flow_p4``
+======================  ===================================  ======================================
+
+``make`` builds the released level unless told otherwise, and
+``make LEVEL=chondrite_ofe_p4`` with any target builds the derivative in its
+own folder. The package reads ``NUM_PATHS`` from the define
+``OFE_NUM_PATHS`` and takes 3 where it is not set. The derivative's design
+description sets it to 4 for synthesis and for the testbench. The top module
+is ``chondrite_ofe`` at both levels, and the low byte of ``ID`` reads the
+path count. The derivative's sign-off configuration includes the
+specification's limits of the level (``signoff/chondrite_ofe_p4.limits.toml``)
+and its feed points (``signoff/chondrite_ofe_p4.power.toml``). The flow
+settings of a level hold its frozen outline, its sandwiches (path instance,
+channel width and the core edge that the sandwich is packed against) and the
+span of the flow pins.
+
+Run 18 (flow of commit 143d914) built both levels. The released level's
+synthesized netlist and floorplan database are bit-identical to run 16's.
+The locked testbench runs unchanged at four paths, and
+``signoff run --only lock,design,bench,coverage,mutants`` on the derivative
+passed 16 of 16 bench items, coverage 3 of 3 and mutants 2 of 2. Placement,
+timing, power, IR drop, hold cells and the clock tree of the derivative are
+not measured yet, so the figures given for them below are budgets.
+
+Size
+~~~~
+
+The first synthesis at four paths (run 18) lands on the planned size.
+
+=====================  ============  ======  =================
+figure                 planned       run 18  ``chondrite_ofe``
+=====================  ============  ======  =================
+cells after synthesis  about 80,000  80,355  64,317
+scan flops             about 14,500  14,582  11,879
+UL path cells          about 15,000  15,382  not built
+=====================  ============  ======  =================
+
+The released level's cells come from the same report on release 1.1's RTL,
+and its scan flops are the chain lengths of run 17. By unit, run 18's netlist
+holds:
+
+==============================  ======  =====
+unit                            cells   flops
+==============================  ======  =====
+``gen_up_left.u_path_ul`` (UL)  15,382  2,703
+``u_path_u``                    13,387  1,924
+``u_path_ur``                   13,389  1,924
+``u_left_path``                 12,045  1,874
+``u_select``                    9,205   1,341
+``u_output``                    4,029   1,552
+``u_cost``                      3,696   165
+top level                       2,745   1,302
+``u_input``                     2,598   1,115
+``u_convert``                   1,397   94
+``u_regfile``                   1,157   219
+``u_config_sync``               757     363
+``u_fallback``                  559     5
+``u_reset_sync``                9       3
+total                           80,355  14,584
+==============================  ======  =====
+
+Every flop but the two of the core reset synchronizer becomes a scan flop. UL
+is the largest unit, because besides the datapath that U also has it holds
+the row read for the stream's next pixel (768 flops). Selection grows from
+8,534 to 9,205 cells with the fourth path in its sum, and every other unit is
+within a few cells of its released size.
+
+Outline
+~~~~~~~
+
+The derivative's outline follows the released level's rule on the first
+netlist at four paths. Cells, with each flop counted at the size of its scan
+twin, take 11,898.1 um2, the twelve macros 12,640.3 um2 and the taps about
+255.1 um2. At 50% starting utilization that needs 49,587 um2 of core on a 3:2
+rectangle, which the floorplan stage rounds to 5,051 sites by 673 rows, a
+core of 272.754 x 181.710 um (49,562.1 um2, 50.0%). With a margin of eight
+rows (2.16 um) on every side the die is 277.074 x 186.030 um, 51,544.1 um2,
+17% wider and 17% taller than the released die.
+
+This outline is frozen in the level's flow settings. The floorplan stage
+prints the computed core and stops on a netlist whose core would differ from
+the frozen one by more than 2% in area. The level's sign-off configuration
+holds the die area as a goal of 51,544 to 51,545 um2, as the specification's
+limits do for the released level.
+
+Floorplan
+~~~~~~~~~
+
+Three sandwiches and the centre lie side by side, west to east: UL, U, the
+centre and UR. The released arrangement stays, with U west of the centre and
+UR at the east edge, and UL is added at the west edge. Each sandwich is built
+as at the released level. The floorplan script packs UL and U against the
+west edge and UR against the east edge, and two neighbouring sandwiches meet
+at their pinless column sides with both 2 um halos between them. The centre
+takes the rest of the core width, which is 272.754 um less the three
+sandwiches (75.44, 69.44 and 69.44 um) and the two halos between UL and U,
+or 54.434 um. The macro positions are given under Macro columns. The columns
+with their halos span y 10.96 to 141.20 um, as released, which leaves a north
+band of 40.51 um over every sandwich. Coordinates are in um from the
+lower-left corner of the core.
+
+============  ======================  ====================================================
+region        extent (um)             contents
+============  ======================  ====================================================
+south band    y 0 to 10.96            input registers near their pins, then the 33 cost
+                                      units in a row across the whole width
+UL sandwich   x 0 to 75.44,           bank 0 column, a 42 um channel with the UL path,
+              y 10.96 to 141.20       bank 1 column
+U sandwich    x 79.43 to 148.88,      bank 0 column, a 36 um channel with the U path,
+              y 10.96 to 141.20       bank 1 column
+centre        x 148.88 to 203.31,     the left path low, then selection, fallback and
+              y 10.96 to 181.71       conversion where the four paths' results meet, and
+                                      the output queue at the north edge under the flow
+                                      pins
+UR sandwich   x 203.31 to 272.75,     the same for the UR path
+              y 10.96 to 141.20
+north band    y 141.20 to 181.71,     register file and crossing over UL, under the
+              over the sandwiches     AHB-Lite pins, and the part of selection and the
+                                      output queue that does not fit the centre
+============  ======================  ====================================================
+
+UL's channel is 42 um wide against U's 36 um, because UL has 15,382 cells and
+2,703 flops against U's 13,387 and 1,924, and both channels are planned at
+about the same density. UL's costs to selection cross U's sandwich on M5 to
+M7, above the column obstructions, which stop at M4.
+
+During global placement each upper path is fenced into its own channel, as at
+the released level. The placed-design rules apply at both levels, with UL as a
+third upper path, and CI runs the floorplan check on both. The power grid is
+the released one on the larger core, fed at points on the M7 straps about
+18 um apart, which the floorplan stage writes for the level's sign-off
+configuration.
+
+Region budgets
+~~~~~~~~~~~~~~
+
+The budgets were planned before the first synthesis at four paths, from
+release 1.1's growth from synthesis to sign-off. They are not measured yet,
+and the derivative's first placement confirms or corrects them. The areas
+follow from the floorplan above. The south band holds the same units as at
+the released level and keeps their budget.
+
+=====================  ========  ==========  =======
+region                 area um2  budget um2  planned
+                                             density
+=====================  ========  ==========  =======
+south band             2,989     1,205       40%
+UL channel, 42 x 130   5,460     2,450       45%
+U channel, 36 x 130    4,680     2,080       44%
+UR channel, 36 x 130   4,680     2,080       44%
+centre and north band  18,140    5,700       31%
+=====================  ========  ==========  =======
+
+The 5,700 um2 are the left path, selection, fallback, conversion and the
+output queue. The centre alone has 9,295 um2 and is narrower than the
+released level's 93.59 um, so the left path may take its height and part of
+selection move into the north band. Placement judges the result by the same
+rules as at the released level.
+
+Pins
+~~~~
+
+The pins keep the released edges, layers and order, with the spans below.
+
+=================  =====  ==========================================
+group              edge   span (um)
+=================  =====  ==========================================
+candidate k        south  slot of candidate k, 33 slots of 8.265 um
+pixel and control  south  slots 12 to 20, x 99.18 to 173.57
+AHB-Lite           north  x 0 to 75.44, over the UL sandwich
+flow output        north  x 148.88 to 203.31, the whole centre
+scan inputs        west   y 0 to 40
+test control       west   y 141.71 to 181.71
+scan outputs       east   whole edge
+=================  =====  ==========================================
+
+The flow pins spread over the whole centre rather than its east half, because
+the centre is 54.43 um wide against the released level's 93.59 um. They are
+placed evenly and in bit order by the floorplan script, as released.
+
+Clock tree
+~~~~~~~~~~
+
+Release 1.1's ``clk`` tree has 263.8 ps of insertion delay and 53.5 ps of
+skew at SS (run 17). Scaled to a die 17% wider it would give about 309 ps and
+63 ps, before the 23% more scan flops (14,582 against 11,879) that it must
+reach. The derivative's tree is therefore planned for the larger die. The
+trunk runs from the ``clk`` pin on the south edge to the centre of the core,
+the tree gets one more balanced level than the released one, and the clock
+gates are copied at their registers as released.
+
+=====================================  ==================  ====================
+target at SS                           ``chondrite_ofe``   ``chondrite_ofe_p4``
+=====================================  ==================  ====================
+``clk`` insertion delay                at most 280 ps      at most 300 ps
+``clk`` skew                           at most 60 ps       at most 60 ps
+port registers from the mean arrival   50 ps (``clk``),    50 ps (``clk``),
+                                       125 ps (``hclk``)   125 ps (``hclk``)
+=====================================  ==================  ====================
+
+The port-register window is sign-off's 5% of the period at both levels. The
+derivative's first tree stage judges the plan, and none of its figures is
+measured yet.
+
+Scan chains
+~~~~~~~~~~~
+
+The derivative keeps the 16 chains, 15 on ``clk`` and one on ``hclk``. The
+fabric chain holds its 364 flops as released, and the 14,218 core flops of
+run 18's netlist make 15 chains of 947 or 948 flops (13 of 948 and two of
+947), against 767 or 768 at the released level. The chains are stitched after
+the derivative's global placement, and the scan shift simulation reports
+their lengths.
