@@ -30,7 +30,11 @@ run  commit        stage         WNS                   TNS      hold   overflow 
 15   0b5ec2b       sign-off      +55.4 (sign-off)      0        +4.4   0         0                     8,531   equal-depth candidate branch, constraints after parasitics; SIGNOFF FAIL on scan_en slew
 16   0b233f3       sign-off      +63.9 (sign-off)      0        +9.1   0         0                     8,531   hold after routing, last shift pass, test inputs free for slew; SIGNOFF PASS (record run)
 17   5262fb0       sign-off      +63.9 (sign-off)      0        +9.1   0         0                     8,531   release 1.1: clean checkout, SIGNOFF PASS under the release bars
+18   143d914       place         +18.9                 0        -1.3   n/a       n/a                   10,578  chondrite_ofe_p4: outline 272.754 x 181.710 um (core), floorplan of the plan holds
 ===  ============  ============  ====================  =======  =====  ========  ====================  ======  =============================================================
+
+Runs 18 on build the four-path derivative ``chondrite_ofe_p4`` unless the row says otherwise; its area is cell area
+without its twelve macros.
 
 RTL freeze: the RTL is frozen at commit 3fe9777, which runs 04b to 13 use (runs 14 to 17 use dbe3eb6, release 1.1's RTL),
 with the outline of 232.470 x 154.980 um (core) fixed from it in run 06.
@@ -40,4 +44,4 @@ Records: ``01_trial_four_paths.rst``, ``02_three_paths.rst``,
 ``05_detail_route_start.rst``, ``06_first_routed.rst``, ``07_signoff_probes.rst``, ``08_clean_signoff.rst``,
 ``09_three_path_floorplan.rst``, ``10_three_path_signoff.rst``, ``11_release_candidate.rst``,
 ``12_first_pass.rst``, ``13_release.rst``, ``14_clock_tree.rst``,
-``15_balanced_branch.rst``, ``16_record.rst``, ``17_release.rst``.
+``15_balanced_branch.rst``, ``16_record.rst``, ``17_release.rst``, ``18_derivative_placed.rst``.
