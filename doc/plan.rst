@@ -628,9 +628,10 @@ Run 18 (flow of commit 143d914) built both levels. The released level's
 synthesized netlist and floorplan database are bit-identical to run 16's.
 The locked testbench runs unchanged at four paths, and
 ``signoff run --only lock,design,bench,coverage,mutants`` on the derivative
-passed 16 of 16 bench items, coverage 3 of 3 and mutants 2 of 2. Placement,
-timing, power, IR drop, hold cells and the clock tree of the derivative are
-not measured yet, so the figures given for them below are budgets.
+passed 16 of 16 bench items, coverage 3 of 3 and mutants 2 of 2. Run 18
+also placed the derivative, and its record gives the region densities. The
+clock tree, routed timing, power, IR drop and hold cells of the derivative
+are not measured yet, so the figures given for them below are budgets.
 
 Size
 ~~~~
@@ -745,21 +746,25 @@ Region budgets
 ~~~~~~~~~~~~~~
 
 The budgets were planned before the first synthesis at four paths, from
-release 1.1's growth from synthesis to sign-off. They are not measured yet,
-and the derivative's first placement confirms or corrects them. The areas
-follow from the floorplan above. The south band holds the same units as at
-the released level and keeps their budget.
+release 1.1's growth from synthesis to sign-off. The areas follow from the
+floorplan above. The south band holds the same units as at the released
+level and keeps their budget. Run 18's placed densities, from the floorplan
+check, are below the budgets in every region, and the centre and north band
+are given there by region.
 
-=====================  ========  ==========  =======
-region                 area um2  budget um2  planned
+=====================  ========  ==========  =======  ======================
+region                 area um2  budget um2  planned  run 18, placed
                                              density
-=====================  ========  ==========  =======
-south band             2,989     1,205       40%
-UL channel, 42 x 130   5,460     2,450       45%
-U channel, 36 x 130    4,680     2,080       44%
-UR channel, 36 x 130   4,680     2,080       44%
-centre and north band  18,140    5,700       31%
-=====================  ========  ==========  =======
+=====================  ========  ==========  =======  ======================
+south band             2,989     1,205       40%      34.9%
+UL channel, 42 x 130   5,460     2,450       45%      42.8%
+U channel, 36 x 130    4,680     2,080       44%      41.6%
+UR channel, 36 x 130   4,680     2,080       44%      41.0%
+centre and north band  18,140    5,700       31%      centre 38.9%, north
+                                                      band 9.9% over UL,
+                                                      40.5% over U, 7.5%
+                                                      over UR
+=====================  ========  ==========  =======  ======================
 
 The 5,700 um2 are the left path, selection, fallback, conversion and the
 output queue. The centre alone has 9,295 um2 and is narrower than the

@@ -1,10 +1,21 @@
 # Chondrite-OFE
 
-Chondrite-OFE is the epipolar optical-flow engine of an automotive camera SoC. It takes one pixel per cycle from the gather unit on a 900-bit valid/ready bus, computes the Hamming costs of 24 candidates along the pixel's epipolar line, aggregates them semi-globally along three paths (left, upper and upper-right), picks the best candidate with a subpixel fit, converts it to a flow vector, and falls back to the best local match where the result is not unique. Four camera streams interleave cycle by cycle. A 32-bit AHB-Lite slave on the 400 MHz fabric clock holds the per-stream penalties and thresholds. The block `chondrite_ofe` is closed flat on ASAP7 with M8 and M9 removed, at 1.0 GHz at SS (0.63 V, 100 C), with eight SRAM macros at `NUM_PATHS` = 3.
+Chondrite-OFE is the epipolar optical-flow engine of an automotive camera SoC. It takes one pixel per cycle from the gather unit on a 900-bit valid/ready bus, computes the Hamming costs of 24 candidates along the pixel's epipolar line, aggregates them semi-globally along three paths (left, upper and upper-right), picks the best candidate with a subpixel fit, converts it to a flow vector, and falls back to the best local match where the result is not unique. Four camera streams interleave cycle by cycle. A 32-bit AHB-Lite slave on the 400 MHz fabric clock holds the per-stream penalties and thresholds. The block is closed flat on ASAP7 with M8 and M9 removed, at 1.0 GHz at SS (0.63 V, 100 C), as two levels from one RTL: `chondrite_ofe` with eight SRAM macros at `NUM_PATHS` = 3, which is released, and the derivative `chondrite_ofe_p4` with all twelve macros at `NUM_PATHS` = 4, which adds the upper-left path.
 
 <img src="runs/17_routed.png" width="420" alt="routed chondrite_ofe of release 1.1, one colour a unit, macros grey, with a legend">
 
 **Release 1.1 is signed off.** Its release run (run 17, `runs/17_release.rst`) built every stage from a clean checkout of commit 5262fb0 with `build/` empty, and `make signoff RELEASE=1` ran `signoff run signoff/chondrite_ofe.toml -j 8 --release` against the committed `runs/signoff.csv` of run 16: **SIGNOFF PASS** with 28 checks passed and the record check 16 of 16, `signoff/pending` empty, every own script passing, and every sign-off figure but the RTL simulation's run time equal to run 16's. The lock check was not applicable there, because the clone had no lock folder beside it; `signoff run --only lock` on the same clone with the lock beside it passed (3 of 3), and a checkout that has the lock beside it runs the check inside the full run (29 checks). Release 1.0 is commit c5ff7da (run 13).
+
+The derivative is being closed for release 1.2 and is not signed off. Run 18 (`runs/18_derivative_placed.rst`) synthesized it to 80,355 cells, fixed its outline at 272.754 x 181.710 um of core and placed it with +18.9 ps of setup at SS and every floorplan rule met.
+
+## Levels
+
+| level | paths | macros | design description | sign-off configuration | build folder | state |
+|---|---|---|---|---|---|---|
+| `chondrite_ofe` | 3 (left, U, UR) | 8 | `design.json` | `signoff/chondrite_ofe.toml` | `build/flow` | release 1.1, signed off |
+| `chondrite_ofe_p4` | 4 (left, UL, U, UR) | 12 | `designs/chondrite_ofe_p4.json` | `signoff/chondrite_ofe_p4.toml` | `build/flow_p4` | not signed off |
+
+Both levels have the top module `chondrite_ofe` and the same ports, clocks, modes, budgets, corners and derate. `OFE_NUM_PATHS`, which the derivative's design description defines for synthesis and the bench, sets the package's `NUM_PATHS` (3 when undefined), and the low byte of the `ID` register reads it. `make LEVEL=chondrite_ofe_p4 TARGET` builds or checks the derivative, and every target without `LEVEL` is the released level's. Each level's frozen outline and sandwiches are in `flow/levels/LEVEL.tcl`.
 
 ## Releases
 
@@ -13,7 +24,7 @@ Chondrite-OFE is the epipolar optical-flow engine of an automotive camera SoC. I
 | 1.0 | c5ff7da | run 13 (`runs/13_release.rst`) | SIGNOFF PASS |
 | 1.1 | 5262fb0 | run 17 (`runs/17_release.rst`) | SIGNOFF PASS |
 
-A release's commit is named in the commit that follows it, and every release stays buildable from its commit.
+A release's commit is named in the commit that follows it, and every release stays buildable from its commit. A release is reproduced with the lock of its own time beside the clone: since the derivative's limits were locked, release 1.1's commit with a later lock beside it fails the lock check on the new file, which that commit does not hold.
 
 ## RTL freeze
 
@@ -77,9 +88,9 @@ Sign-off does not trace scan chains or measure the targets below, so the project
 bash .ci/run
 ```
 
-It runs `make ci`: the bench, coverage and mutants through `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset simulation and its broken copy, the reduced-stack check and its self-test, the flow through global placement, the floorplan and scan check on the placed database and on a broken copy, the feed points against the floorplan's, and `signoff run --early` on the placed database. It takes about 11 minutes and ends with a line `N passed, N failed`.
+It runs `make ci`: the reduced-stack check and its self-test, and then for both levels side by side the bench, coverage and mutants through `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset simulation and its broken copy, the flow through global placement, the floorplan and scan check on the placed database and on a broken copy, the feed points against the floorplan's, and `signoff run --early` on the placed database. It ends with a line `N passed, N failed` over the 15 steps, and a step that reports nothing counts as failed.
 
-`make signoff` builds every stage to GDS and the hand-off views, runs the full `signoff run`, reads the worst setup and hold path of each mode from its reports (`make worst-paths`, kept in `build/signoff_logs/worst_paths.log`) and then runs the own scripts with their self-tests. `make signoff RECORD=1` does the same with `--record`, which renews `runs/signoff.csv` from that build, and the file is committed with the run's record. `make signoff RELEASE=1` runs with `--release` instead, which compares a build from a clean checkout with the committed `runs/signoff.csv`. It never writes the record, and it fails if the file differs from the commit. A whole release run took 117 minutes at eight threads in run 17, alone on the machine (88 minutes to GDS and views, 19 minutes of sign-off, 10 minutes of own scripts).
+`make signoff` (with `LEVEL=chondrite_ofe_p4` for the derivative) builds every stage of the level to GDS and the hand-off views, runs the full `signoff run`, reads the worst setup and hold path of each mode from its reports (`make worst-paths`, kept in `build/signoff_logs/LEVEL/worst_paths.log`) and then runs the own scripts with their self-tests. `make signoff RECORD=1` does the same with `--record`, which renews the level's rows of `runs/signoff.csv` from that build, and the file is committed with the run's record. `make signoff RELEASE=1` runs with `--release` instead, which compares a build from a clean checkout with the committed `runs/signoff.csv`. It never writes the record, and it fails if the file differs from the commit. A whole release run took 117 minutes at eight threads in run 17, alone on the machine (88 minutes to GDS and views, 19 minutes of sign-off, 10 minutes of own scripts).
 
 ## Building
 
@@ -93,21 +104,22 @@ It runs `make ci`: the bench, coverage and mutants through `signoff run --only l
 | `make cts`, `make global_route` | clock trees with port-register balancing and repair in both modes, global route |
 | `make detail_route`, `make eco`, `make recheck` | detailed route on M2 to M7, repair on the routed database with extracted parasitics (functional, then shift), and a last functional pass on the repaired database with its own extraction |
 | `make final`, `make gds`, `make views` | fill, GDS, and the hand-off views (abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) |
-| `make power-sources` | copies the floorplan's feed points into `signoff/chondrite_ofe.power.toml` |
+| `make power-sources` | copies the floorplan's feed points into `signoff/LEVEL.power.toml` |
 
-Each stage writes a database under `build/flow/STAGE/` and runs again only when the content of its inputs changes. `build/` may be a link to a cache folder. OpenROAD runs at eight threads throughout, since detailed routing repeats exactly only at a fixed thread count.
+Each stage writes a database under `build/flow/STAGE/` (`build/flow_p4/STAGE/` for the derivative) and runs again only when the content of its inputs changes. `build/` may be a link to a cache folder. OpenROAD runs at eight threads throughout, since detailed routing repeats exactly only at a fixed thread count.
 
 ## Contents
 
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `ofe_pkg.sv` holds `NUM_PATHS` and the sizes |
+| `designs/` | the derivative's design description |
 | `model/` | reference model, bit-exact to the interface specification |
 | `tb/` | self-checking top-level bench with twelve runs, and the macros' behavioural models |
 | `constraints/` | `func.sdc` and `shift.sdc` |
-| `flow/` | Yosys and OpenROAD scripts, one per stage |
+| `flow/` | Yosys and OpenROAD scripts, one per stage, and each level's settings in `flow/levels/` |
 | `scripts/` | the project's own checks, their broken inputs and the layout picture |
 | `tests/cases/` | benches and cell models of the own checks |
-| `signoff/` | sign-off configuration, the specification's limits, the feed points and the open items |
+| `signoff/` | each level's sign-off configuration, the specification's limits and the feed points, and the open items of both |
 | `doc/` | implementation plan, interface specification, design review, integration notes |
 | `runs/` | run table, records and `signoff.csv` |
