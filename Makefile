@@ -13,6 +13,7 @@ $(error LEVEL is chondrite_ofe or chondrite_ofe_p4, not $(LEVEL))
 endif
 CONFIG := signoff/$(LEVEL).toml
 LEVEL_SETTINGS := flow/levels/$(LEVEL).tcl
+LEVEL_CLOCK := flow/levels/$(LEVEL)_clock.tcl
 STACK := build/stack
 KIT := $(FLOW_HOME)/platforms/asap7
 LIBS := $(STACK)/lib
@@ -21,7 +22,7 @@ YOSYS ?= yosys
 OPENROAD ?= openroad -no_init -threads 8 -exit
 export QT_QPA_PLATFORM := offscreen
 
-STAGE_ENV = STACK_DIR=$(STACK) LIB_DIR=$(LIBS) FLOW_DIR=$(BUILD) FLOW_SCRIPTS=flow CONSTRAINTS_DIR=constraints LEVEL_SETTINGS=$(LEVEL_SETTINGS)
+STAGE_ENV = STACK_DIR=$(STACK) LIB_DIR=$(LIBS) FLOW_DIR=$(BUILD) FLOW_SCRIPTS=flow CONSTRAINTS_DIR=constraints LEVEL_SETTINGS=$(LEVEL_SETTINGS) LEVEL_CLOCK=$(LEVEL_CLOCK)
 
 # a stage reruns only when the md5 of its inputs changes
 # the new stamp has a name of its own, so that two levels built side by side can share the stack's
@@ -130,7 +131,7 @@ $(BUILD)/place/chondrite_ofe.odb: $(BUILD)/place/inputs.md5
 place: $(BUILD)/place/chondrite_ofe.odb
 
 # clock tree, repair in func, then hold repair of the shift paths
-$(BUILD)/cts/inputs.md5: $(BUILD)/place/chondrite_ofe.odb flow/cts.tcl flow/cts_shift.tcl flow/backend.tcl flow/setup.tcl constraints/func.sdc constraints/shift.sdc FORCE
+$(BUILD)/cts/inputs.md5: $(BUILD)/place/chondrite_ofe.odb flow/cts.tcl flow/cts_shift.tcl flow/backend.tcl $(LEVEL_CLOCK) flow/setup.tcl constraints/func.sdc constraints/shift.sdc FORCE
 	$(content_stamp)
 
 $(BUILD)/cts/chondrite_ofe.odb: $(BUILD)/cts/inputs.md5
@@ -382,7 +383,7 @@ check-utilization:
 	$(CHECK_ENV) CHECK_DB=$(BUILD)/floorplan/chondrite_ofe.odb $(OPENROAD) scripts/check_utilization.tcl
 
 check-clock-tree:
-	$(CHECK_ENV) CHECK_DB=$(CLOCK_DB) $(if $(CLOCK_SPEF),SPEF=$(CLOCK_SPEF)) $(OPENROAD) scripts/check_clock_tree.tcl
+	$(CHECK_ENV) CHECK_DB=$(CLOCK_DB) $(if $(CLOCK_SPEF),SPEF=$(CLOCK_SPEF)) CLOCK_BRANCHES=$(BUILD)/clock_branches_checked.txt $(OPENROAD) scripts/check_clock_tree.tcl
 
 check-layout: check-straps check-top-layers check-slvt check-utilization check-clock-tree
 

@@ -31,6 +31,58 @@ proc clock_leaves {root} {
     return $leaves
 }
 
+# registers on an upper net of a clock tree move to the nearest net that drives registers alone
+# the tree builder hung one register of the four-path level on a fifth-level buffer beside its branches, where it stood
+# 26 ps ahead of every other register of clk and set the skew.
+proc lower_stray_registers {root} {
+    set leaves {}
+    set upper {}
+    foreach net [clock_leaves $root] {
+        set buffers 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                incr buffers
+            }
+        }
+        if {$buffers} {
+            lappend upper $net
+        } else {
+            lappend leaves $net
+        }
+    }
+    set moved 0
+    foreach net $upper {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![is_register $inst]} continue
+            set box [$inst getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            set best ""
+            set best_distance 0
+            foreach leaf $leaves {
+                foreach driver [$leaf getITerms] {
+                    if {![$driver isOutputSignal]} continue
+                    lassign [$driver getAvgXY] found driver_x driver_y
+                    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+                    if {$best eq "" || $distance < $best_distance} {
+                        set best $leaf
+                        set best_distance $distance
+                    }
+                }
+            }
+            if {$best eq ""} {
+                error "cts: no leaf net of [$root getName] for [$inst getName]"
+            }
+            $iterm disconnect
+            $iterm connect $best
+            puts "cts: [$inst getName] moved from [$net getName] to [$best getName]"
+            incr moved
+        }
+    }
+    puts "cts: $moved registers moved from upper nets of [$root getName] to leaf nets"
+}
+
 proc nearest_clock_leaf {root box} {
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -842,6 +894,57 @@ proc strip_sinks {sinks reach_um} {
 
 # moves each clock gate copy whose registers stand more than threshold_ps after the mean arrival at ss (midway between
 # early and late) from its leaf buffer's net to the net that feeds that buffer
+# clock gate copies whose registers stand more than threshold_ps ahead of the mean arrival at ss, the candidate
+# registers' copies aside, get a delay buffer in front of their clock pins. on the four-path level the left path's
+# state copies reached 34 ps ahead of the mean. late copies are left to advance_late_gates, since moving them further
+# up the tree put some of them on nets near the root, over 150 ps late.
+proc balance_gate_copies {threshold_ps buffer} {
+    set block [ord::get_db_block]
+    lassign [::clock_arrival::measure clk] name pins means
+    set mean [expr {[dict get $means ss] * 1e12}]
+    set by_instance {}
+    dict for {pin corners} $pins {
+        dict set by_instance [[sta::sta_to_db_inst [$pin instance]] getName] [expr {[dict get $corners ss] * 1e12}]
+    }
+    set early {}
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]] || [string match u_input.u_port_gate* [$inst getName]]} continue
+        set input [$inst findITerm CLK]
+        set output [$inst findITerm GCLK]
+        if {[$output getNet] eq "NULL" || [$input getNet] eq "NULL"} continue
+        set values {}
+        foreach iterm [[$output getNet] getITerms] {
+            set load [[$iterm getInst] getName]
+            if {[dict exists $by_instance $load]} {
+                lappend values [dict get $by_instance $load]
+            }
+        }
+        if {![llength $values]} continue
+        set offset [expr {[tcl::mathop::+ {*}$values] / [llength $values] - $mean}]
+        if {$offset < -$threshold_ps} {
+            lappend early $inst
+        }
+    }
+    foreach inst $early {
+        set input [$inst findITerm CLK]
+        set feed [$input getNet]
+        set name "[$inst getName]_clock_delay"
+        while {[$block findInst $name] ne "NULL"} {
+            append name _
+        }
+        set delay [odb::dbInst_create $block [[ord::get_db] findMaster $buffer] $name]
+        set delay_net [odb::dbNet_create $block ${name}_net]
+        $delay_net setSigType CLOCK
+        [$delay findITerm A] connect $feed
+        [$delay findITerm Y] connect $delay_net
+        $input disconnect
+        $input connect $delay_net
+        $delay setLocation {*}[$inst getLocation]
+        $delay setPlacementStatus PLACED
+    }
+    puts [format "balance_gate_copies: %d copies more than %.0f ps ahead of the mean at ss delayed" [llength $early] $threshold_ps]
+}
+
 proc advance_late_gates {threshold_ps} {
     lassign [::clock_arrival::measure clk] name pins means
     set mean [expr {[dict get $means ss] * 1e12}]

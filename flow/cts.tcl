@@ -1,5 +1,6 @@
 source $::env(FLOW_SCRIPTS)/setup.tcl
 source $::env(FLOW_SCRIPTS)/backend.tcl
+source $::env(LEVEL_CLOCK)
 set out $::env(STAGE_DIR)
 file delete $out/electrical.txt
 
@@ -66,6 +67,8 @@ clock_tree_synthesis \
     -macro_clustering_max_diameter 30 \
     -apply_ndr none \
     -repair_clock_nets
+lower_stray_registers $trunk
+lower_stray_registers [$block findNet hclk]
 
 # candidate registers
 # their hold checks count from the mean arrival with no clock path shared, so 5% derate on both clocks, the
@@ -124,16 +127,17 @@ puts [report_clock_pin_slew " as built"]
 puts [report_clock_leaf_reach " as built"]
 split_clock_leaves 20
 # the copies stop halfway to their parts, so that the wire to them and the wire from them share the distance
-split_clock_branches 45 0 0.5
+split_clock_branches $branch_span_um 0 0.5
 estimate_parasitics -placement
 puts [report_clock_pin_slew " with split leaves and branches"]
 puts [report_clock_leaf_reach " with split leaves and branches"]
 
 # srams
-# each sram gets a buffer of its own, fed two levels above its nearest leaf of the ungated tree, because its clock pin
+# each sram gets a buffer of its own, fed the level's count of levels above its nearest leaf of the ungated tree (two
+# at the released level), because its clock pin
 # on a register leaf slowed that leaf (69 ps of slew at tt in run 10), and a macro clocked a little ahead of its
 # registers gains setup on its read data, which feeds the path update, and hold at its inputs
-attach_macro_clocks $macro_clocks 2 BUFx12f_ASAP7_75t_SL
+attach_macro_clocks $macro_clocks $sram_clock_levels BUFx12f_ASAP7_75t_SL
 
 # port registers at the mean arrival
 # the port budgets count from the mean arrival, and sign-off holds the port registers to 5% of the period from it at
@@ -149,6 +153,10 @@ estimate_parasitics -placement
 # same way loaded the upper nets and made the latest register leaves 20 ps later.
 advance_late_gates 15
 estimate_parasitics -placement
+foreach threshold $gate_balance_ps {
+    balance_gate_copies $threshold BUFx12f_ASAP7_75t_SL
+    estimate_parasitics -placement
+}
 set clk_inputs {cand_valid cand_data[*] flow_ready}
 set clk_outputs {cand_ready flow_valid flow_data[*]}
 set hclk_inputs {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}
@@ -159,8 +167,8 @@ write_db $out/tree.odb
 delay_gate_branch clk_port_gates clk_port_gates_* -20 BUFx12f_ASAP7_75t_SL
 # the chains to the copies away from the strip read about 10 ps earlier once routed than on estimated wires (run 15:
 # their registers were the earliest sinks of clk, 32 ps ahead of the mean at ss, and took the skew to 61.7 ps), so
-# their 35 or so registers stand at the mean and take a delay cell where their inputs need one
-delay_gate_branch "" clk_port_gates_far* 0 BUFx12f_ASAP7_75t_SL
+# their 35 or so registers stand at the level's target and take a delay cell where their inputs need one
+delay_gate_branch "" clk_port_gates_far* $far_gate_target_ps BUFx12f_ASAP7_75t_SL
 balance_port_registers clk {flow_ready} $clk_outputs 8 BUFx6f_ASAP7_75t_L
 balance_port_registers hclk $hclk_inputs $hclk_outputs 8 BUFx6f_ASAP7_75t_L
 detailed_placement

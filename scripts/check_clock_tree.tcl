@@ -46,6 +46,12 @@ foreach clock {clk hclk} {
         $clock [llength $pins] [lindex $late 0] [lindex $late end] $mean [lindex $early 0] [lindex $early end] $early_skew]
 }
 
+# arrival by branch, for the run record
+if {[info exists ::env(CLOCK_BRANCHES)]} {
+    source $::env(FLOW_SCRIPTS)/backend.tcl
+    report_clock_branches $::env(CLOCK_BRANCHES)
+}
+
 if {$failures} {
     exit 1
 }
