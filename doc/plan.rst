@@ -813,9 +813,29 @@ port registers from the mean arrival   50 ps (``clk``),    50 ps (``clk``),
                                        125 ps (``hclk``)   125 ps (``hclk``)
 =====================================  ==================  ====================
 
-The port-register window is sign-off's 5% of the period at both levels. The
-derivative's first tree stage judges the plan, and none of its figures is
-measured yet.
+The port-register window is sign-off's 5% of the period at both levels.
+
+The derivative's first tree stage (run 19) showed that the tree builder gives
+both levels eight buffers from the pin to a register, so the planned extra
+level does not come from it, and that the trunk to the root takes 58 ps at SS
+against 54 at the released level. With the released settings the tree stage
+read 315.0 ps of insertion and 84.5 ps of skew on estimated wires. The level
+therefore balances its tree at the sinks, with settings of its own in the
+level's clock file:
+
+* a register that the tree builder hangs on an upper net moves to the
+  nearest leaf net (at both levels; the released level has none),
+* the candidate registers' chains away from the strip stand 10 ps ahead of
+  the mean at FF rather than at it, because at the mean they stood up to
+  31 ps after it at SS,
+* each SRAM's own buffer is fed one level above its nearest leaf rather than
+  two, because two levels up the SRAMs were the earliest sinks, 39 ps ahead
+  of the mean at SS,
+* every gate copy whose registers stand more than 15 ps ahead of the mean at
+  SS gets a delay buffer in front of its clock pin.
+
+With these the tree stage reads 308.5 ps of insertion and 61.4 ps of skew on
+estimated wires, which run 21 measures again on the final extraction.
 
 Scan chains
 ~~~~~~~~~~~

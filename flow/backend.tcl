@@ -55,22 +55,7 @@ proc lower_stray_registers {root} {
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
             if {![$iterm isInputSignal] || ![is_register $inst]} continue
-            set box [$inst getBBox]
-            set x [expr {([$box xMin] + [$box xMax]) / 2}]
-            set y [expr {([$box yMin] + [$box yMax]) / 2}]
-            set best ""
-            set best_distance 0
-            foreach leaf $leaves {
-                foreach driver [$leaf getITerms] {
-                    if {![$driver isOutputSignal]} continue
-                    lassign [$driver getAvgXY] found driver_x driver_y
-                    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-                    if {$best eq "" || $distance < $best_distance} {
-                        set best $leaf
-                        set best_distance $distance
-                    }
-                }
-            }
+            set best [nearest_driven_net $leaves [$inst getBBox]]
             if {$best eq ""} {
                 error "cts: no leaf net of [$root getName] for [$inst getName]"
             }
@@ -83,12 +68,13 @@ proc lower_stray_registers {root} {
     puts "cts: $moved registers moved from upper nets of [$root getName] to leaf nets"
 }
 
-proc nearest_clock_leaf {root box} {
+# the net among nets whose driver lies nearest to the centre of a box
+proc nearest_driven_net {nets box} {
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set best ""
     set best_distance 0
-    foreach net [clock_leaves $root] {
+    foreach net $nets {
         foreach iterm [$net getITerms] {
             if {![$iterm isOutputSignal]} continue
             lassign [$iterm getAvgXY] found driver_x driver_y
@@ -99,6 +85,11 @@ proc nearest_clock_leaf {root box} {
             }
         }
     }
+    return $best
+}
+
+proc nearest_clock_leaf {root box} {
+    set best [nearest_driven_net [clock_leaves $root] $box]
     if {$best eq ""} {
         error "cts: no leaf of [$root getName] has a driver"
     }
@@ -900,28 +891,9 @@ proc strip_sinks {sinks reach_um} {
 # up the tree put some of them on nets near the root, over 150 ps late.
 proc balance_gate_copies {threshold_ps buffer} {
     set block [ord::get_db_block]
-    lassign [::clock_arrival::measure clk] name pins means
-    set mean [expr {[dict get $means ss] * 1e12}]
-    set by_instance {}
-    dict for {pin corners} $pins {
-        dict set by_instance [[sta::sta_to_db_inst [$pin instance]] getName] [expr {[dict get $corners ss] * 1e12}]
-    }
     set early {}
-    foreach inst [$block getInsts] {
-        if {![string match ICG* [[$inst getMaster] getName]] || [string match u_input.u_port_gate* [$inst getName]]} continue
-        set input [$inst findITerm CLK]
-        set output [$inst findITerm GCLK]
-        if {[$output getNet] eq "NULL" || [$input getNet] eq "NULL"} continue
-        set values {}
-        foreach iterm [[$output getNet] getITerms] {
-            set load [[$iterm getInst] getName]
-            if {[dict exists $by_instance $load]} {
-                lappend values [dict get $by_instance $load]
-            }
-        }
-        if {![llength $values]} continue
-        set offset [expr {[tcl::mathop::+ {*}$values] / [llength $values] - $mean}]
-        if {$offset < -$threshold_ps} {
+    dict for {inst offset} [gate_offsets] {
+        if {$offset < -$threshold_ps && ![string match u_input.u_port_gate* [$inst getName]]} {
             lappend early $inst
         }
     }
@@ -945,7 +917,8 @@ proc balance_gate_copies {threshold_ps buffer} {
     puts [format "balance_gate_copies: %d copies more than %.0f ps ahead of the mean at ss delayed" [llength $early] $threshold_ps]
 }
 
-proc advance_late_gates {threshold_ps} {
+# mean arrival at ss of the registers behind each clock gate copy, against the mean of clk, in ps, by copy
+proc gate_offsets {} {
     lassign [::clock_arrival::measure clk] name pins means
     set mean [expr {[dict get $means ss] * 1e12}]
     set by_instance {}
@@ -953,7 +926,7 @@ proc advance_late_gates {threshold_ps} {
         # by the database's name, which escapes the brackets that the timer's name leaves bare
         dict set by_instance [[sta::sta_to_db_inst [$pin instance]] getName] [expr {[dict get $corners ss] * 1e12}]
     }
-    set moved {}
+    set offsets {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {![string match ICG* [[$inst getMaster] getName]]} continue
         set input [$inst findITerm CLK]
@@ -967,7 +940,16 @@ proc advance_late_gates {threshold_ps} {
             }
         }
         if {![llength $values]} continue
-        if {[tcl::mathop::+ {*}$values] / [llength $values] - $mean <= $threshold_ps} continue
+        dict set offsets $inst [expr {[tcl::mathop::+ {*}$values] / [llength $values] - $mean}]
+    }
+    return $offsets
+}
+
+proc advance_late_gates {threshold_ps} {
+    set moved {}
+    dict for {inst offset} [gate_offsets] {
+        if {$offset <= $threshold_ps} continue
+        set input [$inst findITerm CLK]
         set driver ""
         foreach iterm [[$input getNet] getITerms] {
             if {[$iterm isOutputSignal]} {
