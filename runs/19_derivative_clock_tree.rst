@@ -51,6 +51,8 @@ F      D, two rounds of balancing that also moved late copies up       247.1 to 
 H      D, and a delay buffer before each gate copy more than 15 ps     247.1 to 308.5   61.4   +3.2
        ahead of the mean at SS (146 copies)
 I      E and H's round (48 copies)                                     248.5 to 308.8   60.3   +3.8
+K      H with each SRAM two levels above its leaf, and a delay buffer  247.1 to 308.5   61.4   +1.2
+       before the SRAMs more than 15 ps ahead of the mean (6 of 12)
 =====  ==============================================================  ===============  =====  ===========
 
 Setup is the stage's own worst slack at SS after its repair, with the stage
@@ -68,6 +70,14 @@ the released split span and adds no settings whose effect trial E and I did
 not show to be needed. Its skew of 61.4 ps and insertion of 308.5 ps at the
 tree stage are over the targets on estimated wires, and run 21 measures them
 on the final extraction.
+
+Hold cells at the tree stage follow the SRAMs' place. With the SRAMs one
+level above their leaf (trial H) they stand at the mean or after it, and the
+stage puts 822 delay cells on SRAM inputs, 4,916 in all (358.4 um2). Trial K
+keeps them ahead of the mean (252.1 to 278.3 ps against a mean of 276.7 ps)
+with the same clock figures and needs 311 on SRAM inputs, 4,142 in all
+(302.0 um2), against 2,215 at the released level's tree stage. Trial K came
+after run 21 had started from trial H's settings, so it is not in the flow.
 
 Settings
 --------
