@@ -325,6 +325,7 @@ faults in the outline, the limits and the budgets.
        the ``hclk`` chain of 364. Run 18 has 14,582 scan flops, which make
        15 ``clk`` chains of 947 or 948.
      - scan shift simulation, which reports the derivative's chain lengths
+       (run 21: 1,610 bits through 16 chains)
    * - D5
      - Release 1.1's ``clk`` tree (263.8 ps of insertion and 53.5 ps of skew
        at SS) scaled to a die 17% wider gives about 309 ps and 63 ps,
@@ -334,6 +335,9 @@ faults in the outline, the limits and the budgets.
      - The targets stay. The tree is planned for the larger die, with the
        trunk from the ``clk`` pin to the core centre, one more balanced
        level and the clock-gate copies as released, and is judged at the
-       derivative's first tree stage.
+       derivative's first tree stage. The tree builder gave both levels the
+       same depth, so the tree is balanced at its sinks instead (run 19).
      - clock-tree check, which reports insertion and skew at SS on the
-       derivative; arrival by branch at the tree stage and at sign-off
+       derivative, with arrival by branch at the tree stage and at sign-off
+       (run 19: 308.5 and 61.4 ps on estimated wires; run 21: 287.1 and
+       49.3 ps on the final extraction)

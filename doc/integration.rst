@@ -360,8 +360,20 @@ uses slot k below 12 and slot k + 9 from 12 on, as released. The AHB-Lite
 pins lie over the UL sandwich at the west edge and the flow pins over the
 whole centre.
 
-The derivative has not been routed or signed off yet. Its timing models,
-clock tree delays, port-register spread, IR drop and power are therefore not
-given, and every such figure above belongs to the released level. From the
-14,582 scan flops of its first synthesis, its 15 core chains are planned at
-947 or 948 flops and the fabric chain at 364.
+The derivative's figures below are from its record run (run 21), which gave
+SIGNOFF PASS in the working build. It is not yet released.
+
+============================================  ==============================================
+figure                                        ``chondrite_ofe_p4``, run 21
+============================================  ==============================================
+``clk`` insertion at SS, final extraction      237.8 to 287.1 ps (mean 262.5 ps, skew 49.3 ps)
+``hclk`` insertion at SS                       92.5 to 112.9 ps
+port registers from the mean arrival           20.6 ps (``clk``), 4.7 ps (``hclk``)
+static drop at the 160 feed points of a rail   VDD 1.76% (12.3 mV), VSS 1.74% (12.2 mV)
+power at TT on the workload                    120.2 mW, of which the clock 15.6 mW
+scan chains                                    15 ``clk`` chains of 947 or 948 flops, the
+                                               ``hclk`` chain of 364
+============================================  ==============================================
+
+The drop counts each 256x128 at 3.0 mW and each 256x64 at 2.0 mW, and is the
+block's own share of the SoC's limit, as at the released level.

@@ -835,7 +835,8 @@ level's clock file:
   SS gets a delay buffer in front of its clock pin.
 
 With these the tree stage reads 308.5 ps of insertion and 61.4 ps of skew on
-estimated wires, which run 21 measures again on the final extraction.
+estimated wires. On the final extraction of run 21 the tree has 287.1 ps of
+insertion and 49.3 ps of skew at SS, within both targets.
 
 Scan chains
 ~~~~~~~~~~~

@@ -25,18 +25,18 @@ Synthesis gives 80,355 cells and 14,584 flops, against about 80,000 and
 14,500 in the plan. UL has 15,382 cells and 2,703 flops, 15% more cells
 than U (13,387), because it holds the previous column of every stream.
 
-=============  =======  =====  ===============
-unit           cells    flops  released level
-=============  =======  =====  ===============
-u_path_ul      15,382   2,703  absent
-u_path_u       13,387   1,924  13,386
-u_path_ur      13,389   1,924  13,395
-u_left_path    12,045   1,874  12,045
-u_select       9,205    1,341  8,534
-u_output       4,029    1,552  4,029
-others         12,918   3,266  12,928
-total          80,355   14,584 64,317
-=============  =======  =====  ===============
+=============  =======  ======  ===============
+unit           cells    flops   released level
+=============  =======  ======  ===============
+u_path_ul      15,382   2,703   absent
+u_path_u       13,387   1,924   13,386
+u_path_ur      13,389   1,924   13,395
+u_left_path    12,045   1,874   12,045
+u_select       9,205    1,341   8,534
+u_output       4,029    1,552   4,029
+others         12,918   3,266   12,928
+total          80,355   14,584  64,317
+=============  =======  ======  ===============
 
 The floorplan stage computes the core by the released rule (cells with
 flops at scan-flop size, macros and taps at 50% on a 3:2 rectangle)::

@@ -31,15 +31,15 @@ Every own script passed (9 passed, 0 failed, 1,981 s), among them::
     check_clock_tree: PASS clk skew 53.5 ps at ss (limit 60 ps)
     SCAN PASS 16 chains, 1433 bits compared
 
-===================  =======================  =======================
-figure               release 1.1 (run 17)     run 20
-===================  =======================  =======================
-setup at SS          func +63.9, shift +205.1  func +63.9, shift +205.1
-hold at FF           func +9.1, shift +9.1     func +9.1, shift +9.1
-clk insertion, skew  263.8 ps, 53.5 ps         263.8 ps, 53.5 ps
-power at TT          86.7 mW                   86.7 mW
-IR drop, worst rail  1.10%                     1.10%
-===================  =======================  =======================
+===================  ==========================  ==========================
+figure               release 1.1 (run 17)        run 20
+===================  ==========================  ==========================
+setup at SS          func +63.9, shift +205.1    func +63.9, shift +205.1
+hold at FF           func +9.1, shift +9.1       func +9.1, shift +9.1
+clk insertion, skew  263.8 ps, 53.5 ps           263.8 ps, 53.5 ps
+power at TT          86.7 mW                     86.7 mW
+IR drop, worst rail  1.10%                       1.10%
+===================  ==========================  ==========================
 
 The worst paths are those of run 16: ``u_path_ur.gen_control[2].p1_copy_q[1]_reg``
 to ``u_path_ur.path_cost_q[3][77]_reg`` for setup at SS (+63.9 ps), and

@@ -13,3 +13,17 @@ chondrite_ofe,setup_slack_ns,0.063881
 chondrite_ofe,synth_cells,64309
 chondrite_ofe,timed_endpoints,50681
 chondrite_ofe,wire_length_um,432540
+chondrite_ofe_p4,bench_sustained_pixels_per_cycle,1
+chondrite_ofe_p4,cell_area_um2,13449.1
+chondrite_ofe_p4,core_area_um2,49562.1
+chondrite_ofe_p4,die_area_um2,51544.1
+chondrite_ofe_p4,excepted_endpoints,1228
+chondrite_ofe_p4,exceptions,15
+chondrite_ofe_p4,hold_slack_ns,0.009545
+chondrite_ofe_p4,max_delays_ns,1
+chondrite_ofe_p4,period_ns,1
+chondrite_ofe_p4,power_mw,120.21
+chondrite_ofe_p4,setup_slack_ns,0.058011
+chondrite_ofe_p4,synth_cells,80343
+chondrite_ofe_p4,timed_endpoints,62567
+chondrite_ofe_p4,wire_length_um,568185

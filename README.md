@@ -6,7 +6,7 @@ Chondrite-OFE is the epipolar optical-flow engine of an automotive camera SoC. I
 
 **Release 1.1 is signed off.** Its release run (run 17, `runs/17_release.rst`) built every stage from a clean checkout of commit 5262fb0 with `build/` empty, and `make signoff RELEASE=1` ran `signoff run signoff/chondrite_ofe.toml -j 8 --release` against the committed `runs/signoff.csv` of run 16: **SIGNOFF PASS** with 28 checks passed and the record check 16 of 16, `signoff/pending` empty, every own script passing, and every sign-off figure but the RTL simulation's run time equal to run 16's. The lock check was not applicable there, because the clone had no lock folder beside it; `signoff run --only lock` on the same clone with the lock beside it passed (3 of 3), and a checkout that has the lock beside it runs the check inside the full run (29 checks). Release 1.0 is commit c5ff7da (run 13).
 
-The derivative is being closed for release 1.2 and is not signed off. Run 18 (`runs/18_derivative_placed.rst`) synthesized it to 80,355 cells, fixed its outline at 272.754 x 181.710 um of core and placed it with +18.9 ps of setup at SS and every floorplan rule met.
+**The derivative is not yet released.** Its record run (run 21, `runs/21_derivative_record.rst`) built every stage in the working build and gave **SIGNOFF PASS** (28 checks) with every own script passing and `signoff/pending` empty, and wrote the level's rows of `runs/signoff.csv`. Release 1.2 needs the release run of both levels from a clean checkout with the lock of its time beside it. Run 18 (`runs/18_derivative_placed.rst`) fixed its outline at 272.754 x 181.710 um of core from the first synthesis at four paths, run 19 (`runs/19_derivative_clock_tree.rst`) chose its clock settings, and run 20 (`runs/20_released_level_record.rst`) renewed the released level's record on the two-level flow with every figure unchanged.
 
 ## Levels
 
@@ -36,31 +36,31 @@ Release 1.1 recovers hold cells, clock insertion and setup margin behind the sam
 
 ## Targets and results
 
-Release 1.0's figures are from run 13, its release run, on commit 630f44b (release commit c5ff7da). Release 1.1's are from run 17, its release run, on commit 5262fb0, and equal those of run 16, its record run.
+Release 1.1's figures are from run 17, its release run, on commit 5262fb0, and equal those of run 16, its record run, and of run 20, the record run of the two-level flow (commit b2312db). The derivative's are from run 21, its record run, on commit 6bea57c's flow (the working build, not yet a release). Release 1.0's figures are in run 13's record.
 
-| target | limit | release 1.0 (run 13) | release 1.1 (run 17) |
+| target | limit | `chondrite_ofe`, release 1.1 (run 17) | `chondrite_ofe_p4` (run 21) |
 |---|---|---|---|
-| setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 (job target +20 ps) | func +5.2 ps, shift +76.8 ps; TT func +106.2, FF +149.4 | func +63.9 ps, shift +205.1 ps; TT func +124.5, FF +151.5; TNS 0 |
-| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 (job target +5 ps) | func +14.6 / +12.7 / +5.1 ps, shift +4.2 / +5.5 / +3.9 ps | func +20.3 / +13.6 / +9.1 ps, shift +10.6 / +13.6 / +9.1 ps |
-| hold cells (job targets) | at most 3,200, half of release 1.0's area (246 um2), one per input | 4,839, 491.9 um2 (4,792 HB4xp67): input port 1,831, SRAM input 542, scan SI 1,059, register to register 1,407 | 4,010, 267.9 um2 (2,337 HB2xp67, 1,673 HB1xp67): input port 1,608, SRAM input 24, scan SI 1,371, register to register 1,007; up to 2 on one input (open) |
-| clock tree at SS (job targets) | clk insertion <= 280 ps, skew <= 60 ps | clk 302.0 to 365.2 ps (skew 63.3), hclk 138.7 to 154.9 ps | clk 210.3 to 263.8 ps (skew 53.5), hclk 99.8 to 117.7 ps |
-| clock-tree cells | | 1,622 (1,599 tree, 23 balancing) and 41 clock gates | 778 tree (209.5 um2) and 640 clock gates (196.0 um2) |
-| placed instances, cell area | about 77,000 (planned) | 72,638 cells, 10,756.0 um2 (63,186 after synthesis) | 72,685 cells, 10,671.3 um2 (64,309 after synthesis) |
-| power at TT on the workload | | 87.1 mW (clock 11.6 mW) | 86.7 mW (clock 11.7 mW) |
-| static IR drop | 3% per rail | VDD 1.09% (7.63 mV), VSS 1.49% (10.46 mV) | VDD 1.03% (7.20 mV), VSS 1.10% (7.67 mV) |
+| setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 (job target +20 ps) | func +63.9 ps, shift +205.1 ps; TT func +124.5, FF +151.5; TNS 0 | func +58.0 ps, shift +147.2 ps; TT func +113.6, FF +140.7; TNS 0 |
+| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 (job target +5 ps) | func +20.3 / +13.6 / +9.1 ps, shift +10.6 / +13.6 / +9.1 ps | func +16.2 / +12.5 / +9.5 ps, shift +14.3 / +12.5 / +9.5 ps |
+| hold cells | release 1.1: at most 3,200, 246 um2, one per input (job targets); derivative: against release 1.1's 5.5% of placed cells | 4,010, 267.9 um2: input port 1,608, SRAM input 24, scan SI 1,371, register to register 1,007; up to 2 on one input (open) | 6,541, 456.2 um2, 7.1% of placed cells: input port 1,697, SRAM input 840, scan SI 1,782, register to register 2,222; up to 2 on one input (open) |
+| clock tree at SS (job targets, final extraction) | clk insertion <= 280 ps (derivative 300 ps), skew <= 60 ps | clk 210.3 to 263.8 ps (skew 53.5), hclk 99.8 to 117.7 ps | clk 237.8 to 287.1 ps (skew 49.3), hclk 92.5 to 112.9 ps |
+| clock-tree cells | | 778 tree (209.5 um2) and 640 clock gates (196.0 um2) | 933 tree (247.1 um2) and 753 clock gates (230.6 um2) |
+| cells after synthesis, placed instances, cell area | about 77,000 placed (planned); derivative about 80,000 and 91,000 | 64,309 after synthesis; 72,685 cells, 10,671.3 um2 | 80,343 after synthesis; 92,638 cells, 13,449.1 um2 |
+| power at TT on the workload | | 86.7 mW (clock 11.7 mW) | 120.2 mW (clock 15.6 mW) |
+| static IR drop | 3% per rail | VDD 1.03% (7.20 mV), VSS 1.10% (7.67 mV) | VDD 1.76% (12.3 mV), VSS 1.74% (12.2 mV) |
 | throughput, four streams | 1.0 pixel per cycle | 1.0 | 1.0 |
-| starting utilization | 50% | 49.8% | 50.3% |
-| die area (frozen outline) | 37,720 to 37,721 um2 | 37,720.6 um2 | 37,720.6 um2 |
-| SLVT share | at most 32% of cells | 4.4% of 72,638 | 2.6% of 72,685 |
-| power straps on M6 and M7 | at most 25% of tracks | 17.2% on M6, 15.6% on M7 | 17.2% on M6, 15.6% on M7 |
-| no shape on M8, M9 or their vias | none | none in the GDS; layer map and RC data pass the stack check | none in the GDS |
-| DRC, LVS, routing | clean | 0 router markers, DRC clean on the sampled windows, LVS by wire trace | 0 router markers, DRC clean on the sampled windows, LVS by wire trace |
-| clock-pin slew at TT | at most 60 ps | 35.2 ps | 31.3 ps |
-| port registers against the mean arrival | 5% of the period | clk 34.1 ps (limit 50), hclk 6.8 ps (limit 125) | clk 21.6 ps (limit 50), hclk 7.1 ps (limit 125) |
+| starting utilization | 50% | 50.3% | 49.9% |
+| die area (frozen outline) | 37,720 to 37,721 um2; derivative 51,544 to 51,545 um2 | 37,720.6 um2 | 51,544.1 um2 (277.074 x 186.030 um) |
+| SLVT share | at most 32% of cells | 2.6% of 72,685 | 2.2% of 92,638 |
+| power straps on M6 and M7 | at most 25% of tracks | 17.2% on M6, 15.6% on M7 | 17.4% on M6, 15.9% on M7 |
+| no shape on M8, M9 or their vias | none | none in the GDS | none in the GDS |
+| DRC, LVS, routing | clean | 0 router markers, DRC clean on the sampled windows, LVS by wire trace | 0 router markers, DRC clean on the 107 sampled windows, LVS by wire trace |
+| clock-pin slew at TT | at most 60 ps | 31.3 ps | 34.6 ps |
+| port registers against the mean arrival | 5% of the period | clk 21.6 ps (limit 50), hclk 7.1 ps (limit 125) | clk 20.6 ps (limit 50), hclk 4.7 ps (limit 125) |
 | slew, capacitance, fanout | Liberty's | none over | none over |
-| scan | 16 chains, full scan | 16 chains of 747, 748 and 364 flops, 1,414 bits shifted through | 16 chains of 767, 768 and 364 flops, 1,433 bits shifted through |
+| scan | 16 chains, full scan | 16 chains of 767, 768 and 364 flops, 1,433 bits shifted through | 16 chains of 947, 948 and 364 flops, 1,610 bits shifted through |
 | coverage and mutants | sign-off's | 100% lines, 98.9% branches, mutants 100% | 100% lines, 98.9% branches, mutants 100% |
-| full sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars | SIGNOFF PASS with the release bars |
+| full sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars | SIGNOFF PASS (record run, not yet under the release bars) |
 
 ## Closed and open
 
@@ -68,13 +68,18 @@ Closed in release 1.0: the three-path floorplan of the plan (macros in their col
 
 Closed in release 1.1 (run 17): setup +63.9 ps at SS (target +20), hold at least +9.1 ps in both modes at every corner (target +5), clk insertion 263.8 ps (target 280) and skew 53.5 ps (target 60) at SS, SRAM-input hold cells 542 to 24, hold-cell area 491.9 to 267.9 um2, and the worst path's select fan-out (a select copy drives 32 pins against 385). The clock-tree architecture change had the plan's design review (Design review, review of the release 1.1 clock tree), whose three findings in the repair margins are answered there.
 
+Closed for the derivative in run 21 (not yet released): its outline from the first synthesis at four paths with the die area as a goal, the floorplan of the plan (UL, U and UR at least 99.9% inside their sandwiches, output queue within 35.2 um of the flow pins in run 18), setup +58.0 ps at SS (target +20), hold at least +9.5 ps in both modes at every corner (target +5), clk insertion 287.1 ps (target 300) and skew 49.3 ps (target 60) at SS, SIGNOFF PASS and every own script.
+
 Open:
 
-- Hold cells 4,010 and 267.9 um2 against at most 3,200 and 246 um2, and up to two on one input against one, after three attempts (runs 14, 15 and 16; the best count and area are run 16's, which release 1.1 ships). The candidate registers stand 12 to 24 ps ahead of the mean at FF, which leaves one delay cell on 912 inputs at the clock tree, and routing takes a few picoseconds more from about 700 of them. Scan hops run straight from flop to flop across gate copies (the output queue's entries alone take about 330), and the path units' write-data paths to their pending registers are short. Stitching chains by clock leaf and a second candidate-branch target for the inputs with two cells are the next steps.
-- DRC is judged on the 77 of 384 windows that sign-off samples; LVS is a wire trace without device extraction; the SRAMs are black boxes with typical-only timing and stated power.
-- Placed cells are 72,685 in release 1.1 against the plan's 77,000 and the requirements' estimate of 50,000; nothing was padded or cut.
+- Release 1.2: the release runs of both levels from a clean checkout with `build/` empty and the lock beside the clone have not been run.
+- Hold cells of the derivative: 6,541 and 456.2 um2, 7.1% of placed cells against release 1.1's 5.5%, after one attempt (run 21). The SRAMs' clock one level above their leaf adds about 800 SRAM-input cells (run 19's trial K keeps the clock figures with 511 fewer at the tree stage), and scan SI cells grow by about 1,050 after the tree, as at the released level.
+- Hold cells of release 1.1: 4,010 and 267.9 um2 against at most 3,200 and 246 um2, and up to two on one input against one, after three attempts (runs 14, 15 and 16; the best count and area are run 16's, which release 1.1 ships). The candidate registers stand 12 to 24 ps ahead of the mean at FF, which leaves one delay cell on 912 inputs at the clock tree, and routing takes a few picoseconds more from about 700 of them. Scan hops run straight from flop to flop across gate copies (the output queue's entries alone take about 330), and the path units' write-data paths to their pending registers are short. Stitching chains by clock leaf and a second candidate-branch target for the inputs with two cells are the next steps.
+- DRC is judged on the windows that sign-off samples (77 of 384 at the released level, 107 of 532 at the derivative); LVS is a wire trace without device extraction; the SRAMs are black boxes with typical-only timing and stated power.
+- Placed cells are 72,685 in release 1.1 and 92,638 in the derivative, against the plan's 77,000 and 91,000 and the requirements' estimate of 50,000 at four paths; nothing was padded or cut, and the released level stays at three paths, the count nearest the estimate.
+- Scan chains are stitched by location across gate copies at both levels. Keeping each hop behind one gate copy, the next step that release 1.1's hold-cell item names for the scan SI class, is not in the flow yet.
 
-Runs are recorded in `runs/`, with a table in `runs/index.rst`. Open sign-off items stand in `signoff/pending`, which is empty.
+Runs are recorded in `runs/`, with a table in `runs/index.rst`. Open sign-off items of both levels stand in `signoff/pending`, which is empty.
 
 ## Tools
 
