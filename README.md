@@ -1,6 +1,6 @@
 # Chondrite-OFE
 
-Chondrite-OFE is the epipolar optical-flow engine of an automotive camera SoC. It takes one pixel per cycle from the gather unit on a 900-bit valid/ready bus, computes the Hamming costs of 24 candidates along the pixel's epipolar line, aggregates them semi-globally along three paths (left, upper and upper-right), picks the best candidate with a subpixel fit, converts it to a flow vector, and falls back to the best local match where the result is not unique. Four camera streams interleave cycle by cycle. A 32-bit AHB-Lite slave on the 400 MHz fabric clock holds the per-stream penalties and thresholds. The block is closed flat on ASAP7 with M8 and M9 removed, at 1.0 GHz at SS (0.63 V, 100 C), as two levels from one RTL: `chondrite_ofe` with eight SRAM macros at `NUM_PATHS` = 3, which is released, and the derivative `chondrite_ofe_p4` with all twelve macros at `NUM_PATHS` = 4, which adds the upper-left path.
+Chondrite-OFE is the epipolar optical-flow engine of an automotive camera SoC. It takes one pixel per cycle from the gather unit on a 900-bit valid/ready bus, computes the Hamming costs of 24 candidates along the pixel's epipolar line, aggregates them semi-globally along three paths (left, upper and upper-right) or four (with upper-left), picks the best candidate with a subpixel fit, converts it to a flow vector, and falls back to the best local match where the result is not unique. Four camera streams interleave cycle by cycle. A 32-bit AHB-Lite slave on the 400 MHz fabric clock holds the per-stream penalties and thresholds. The block is closed flat on ASAP7 with M8 and M9 removed, at 1.0 GHz at SS (0.63 V, 100 C), as two levels from one RTL: `chondrite_ofe` with eight SRAM macros at `NUM_PATHS` = 3, which is released, and the derivative `chondrite_ofe_p4` with all twelve macros at `NUM_PATHS` = 4, which adds the upper-left path.
 
 <img src="runs/17_routed.png" width="420" alt="routed chondrite_ofe of release 1.1, one colour a unit, macros grey, with a legend">
 
@@ -15,7 +15,7 @@ Chondrite-OFE is the epipolar optical-flow engine of an automotive camera SoC. I
 | `chondrite_ofe` | 3 (left, U, UR) | 8 | `design.json` | `signoff/chondrite_ofe.toml` | `build/flow` | release 1.1, signed off |
 | `chondrite_ofe_p4` | 4 (left, UL, U, UR) | 12 | `designs/chondrite_ofe_p4.json` | `signoff/chondrite_ofe_p4.toml` | `build/flow_p4` | not signed off |
 
-Both levels have the top module `chondrite_ofe` and the same ports, clocks, modes, budgets, corners and derate. `OFE_NUM_PATHS`, which the derivative's design description defines for synthesis and the bench, sets the package's `NUM_PATHS` (3 when undefined), and the low byte of the `ID` register reads it. `make LEVEL=chondrite_ofe_p4 TARGET` builds or checks the derivative, and every target without `LEVEL` is the released level's. Each level's frozen outline and sandwiches are in `flow/levels/LEVEL.tcl`.
+Both levels have the top module `chondrite_ofe` and the same ports, clocks, modes, budgets, corners and derate. `OFE_NUM_PATHS`, which the derivative's design description defines for synthesis and the bench, sets the package's `NUM_PATHS` (3 when undefined), and the low byte of the `ID` register reads it. `make LEVEL=chondrite_ofe_p4 TARGET` builds or checks the derivative, and every target without `LEVEL` is the released level's. Each level's frozen outline and sandwiches are in `flow/levels/LEVEL.tcl`, and its clock-tree settings in `flow/levels/LEVEL_clock.tcl`.
 
 ## Releases
 
@@ -28,7 +28,7 @@ A release's commit is named in the commit that follows it, and every release sta
 
 ## RTL freeze
 
-Release 1.0's RTL is that of commit 3fe9777. The outline was fixed from it at 50% starting utilization (cells, taps and macros over the core, 3:2): core 232.470 x 154.980 um, die 236.790 x 159.300 um, 37,720.6 um2. Release 1.1 changes only the path units (commit dbe3eb6), which register the first loop stage's controls in copies so that no register drives the whole 192-bit select, behind the same ports and behaviour, checked by the locked testbench in `tb/`. Its netlist is 1.8% larger and fits the frozen outline.
+Release 1.0's RTL is that of commit 3fe9777. The outline was fixed from it at 50% starting utilization (cells, taps and macros over the core, 3:2): core 232.470 x 154.980 um, die 236.790 x 159.300 um, 37,720.6 um2. Release 1.1 changes only the path units (commit dbe3eb6), which register the first loop stage's controls in copies so that no register drives the whole 192-bit select, behind the same ports and behaviour, checked by the locked testbench in `tb/`. Its netlist is 1.8% larger and fits the frozen outline. The derivative's outline was fixed from the first synthesis at four paths (run 18) by the same rule: core 272.754 x 181.710 um, die 277.074 x 186.030 um, 51,544.1 um2.
 
 ## Release 1.1
 
@@ -83,9 +83,9 @@ Runs are recorded in `runs/`, with a table in `runs/index.rst`. Open sign-off it
 
 ## Tools
 
-The project needs the `signoff` command, which is its sign-off: only SIGNOFF PASS from `signoff run signoff/chondrite_ofe.toml` signs the block off. It also uses Yosys (with `read_slang`), OpenROAD, Verilator, Icarus Verilog, KLayout with its Python module (`$PYTHON_EXE`), GNU make and tclsh, and the ASAP7 platform under `$FLOW_HOME/platforms/asap7`. Nothing from the kit is copied into the repository: the build makes its own reduced copies under `build/`.
+The project needs the `signoff` command, which is its sign-off: only SIGNOFF PASS from `signoff run signoff/LEVEL.toml` signs a level off. It also uses Yosys (with `read_slang`), OpenROAD, Verilator, Icarus Verilog, KLayout with its Python module (`$PYTHON_EXE`), GNU make and tclsh, and the ASAP7 platform under `$FLOW_HOME/platforms/asap7`. Nothing from the kit is copied into the repository: the build makes its own reduced copies under `build/`.
 
-Sign-off does not trace scan chains or measure the targets below, so the project's own scripts do: scan shift through every chain (`make check-scan-shift`), the four-state reset simulation (`make check-reset-x`), strap share on M6 and M7, shapes on M8, M9 and their vias, SLVT share, starting utilization, clock insertion and skew (`make check-layout`), and the floorplan, scan and feed-point targets in CI. Each has a `-selftest` target that runs it on a broken copy and expects it to fail.
+Sign-off does not trace scan chains or measure the targets below, so the project's own scripts do: scan shift through every chain (`make check-scan-shift`), the four-state reset simulation (`make check-reset-x`), strap share on M6 and M7, shapes on M8, M9 and their vias, SLVT share, starting utilization, clock insertion and skew with arrival by branch (`make check-layout`), hold cells by class (`make hold-cells`), and the floorplan, scan and feed-point targets in CI. Each has a `-selftest` target that runs it on a broken copy and expects it to fail.
 
 ## Test command
 
@@ -95,7 +95,7 @@ bash .ci/run
 
 It runs `make ci`: the reduced-stack check and its self-test, and then for both levels side by side the bench, coverage and mutants through `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset simulation and its broken copy, the flow through global placement, the floorplan and scan check on the placed database and on a broken copy, the feed points against the floorplan's, and `signoff run --early` on the placed database. It ends with a line `N passed, N failed` over the 15 steps, and a step that reports nothing counts as failed.
 
-`make signoff` (with `LEVEL=chondrite_ofe_p4` for the derivative) builds every stage of the level to GDS and the hand-off views, runs the full `signoff run`, reads the worst setup and hold path of each mode from its reports (`make worst-paths`, kept in `build/signoff_logs/LEVEL/worst_paths.log`) and then runs the own scripts with their self-tests. `make signoff RECORD=1` does the same with `--record`, which renews the level's rows of `runs/signoff.csv` from that build, and the file is committed with the run's record. `make signoff RELEASE=1` runs with `--release` instead, which compares a build from a clean checkout with the committed `runs/signoff.csv`. It never writes the record, and it fails if the file differs from the commit. A whole release run took 117 minutes at eight threads in run 17, alone on the machine (88 minutes to GDS and views, 19 minutes of sign-off, 10 minutes of own scripts).
+`make signoff` (with `LEVEL=chondrite_ofe_p4` for the derivative) builds every stage of the level to GDS and the hand-off views, runs the full `signoff run`, reads the worst setup and hold path of each mode from its reports (`make worst-paths`, kept in `build/signoff_logs/LEVEL/worst_paths.log`) and then runs the own scripts with their self-tests. `make signoff RECORD=1` does the same with `--record`, which renews the level's rows of `runs/signoff.csv` from that build, and the file is committed with the run's record. `make signoff RELEASE=1` runs with `--release` instead, which compares a build from a clean checkout with the committed `runs/signoff.csv`. It never writes the record, and it fails if the file differs from the commit. A whole release run of the released level took 117 minutes at eight threads in run 17, alone on the machine (88 minutes to GDS and views, 19 minutes of sign-off, 10 minutes of own scripts). The derivative's record run 21 took 180 minutes beside another run (120 minutes to GDS and views, 30 of sign-off, 30 of own scripts, of which 14 went to an identical second run of the clock-tree stage).
 
 ## Building
 
