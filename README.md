@@ -95,7 +95,7 @@ bash .ci/run
 
 It runs `make ci`: the reduced-stack check and its self-test, and then for both levels side by side the bench, coverage and mutants through `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset simulation and its broken copy, the flow through global placement, the floorplan and scan check on the placed database and on a broken copy, the feed points against the floorplan's, and `signoff run --early` on the placed database. It ends with a line `N passed, N failed` over the 15 steps, and a step that reports nothing counts as failed.
 
-`make signoff` (with `LEVEL=chondrite_ofe_p4` for the derivative) builds every stage of the level to GDS and the hand-off views, runs the full `signoff run`, reads the worst setup and hold path of each mode from its reports (`make worst-paths`, kept in `build/signoff_logs/LEVEL/worst_paths.log`) and then runs the own scripts with their self-tests. `make signoff RECORD=1` does the same with `--record`, which renews the level's rows of `runs/signoff.csv` from that build, and the file is committed with the run's record. `make signoff RELEASE=1` runs with `--release` instead, which compares a build from a clean checkout with the committed `runs/signoff.csv`. It never writes the record, and it fails if the file differs from the commit. A whole release run of the released level took 117 minutes at eight threads in run 17, alone on the machine (88 minutes to GDS and views, 19 minutes of sign-off, 10 minutes of own scripts). The derivative's record run 21 took 180 minutes beside another run (120 minutes to GDS and views, 30 of sign-off, 30 of own scripts, of which 14 went to an identical second run of the clock-tree stage).
+`make signoff` (with `LEVEL=chondrite_ofe_p4` for the derivative) builds every stage of the level to GDS and the hand-off views, runs the full `signoff run`, reads the worst setup and hold path of each mode from its reports (`make worst-paths`, kept in `build/signoff_logs/LEVEL/worst_paths.log`) and then runs the own scripts with their self-tests. `make signoff RECORD=1` does the same with `--record`, which renews the level's rows of `runs/signoff.csv` from that build, and the file is committed with the run's record. `make signoff RELEASE=1` runs with `--release` instead, which compares a build from a clean checkout with the committed `runs/signoff.csv`. It never writes the record, and it fails if the file differs from the commit. A whole release run of the released level took 117 minutes at eight threads in run 17, alone on the machine (88 minutes to GDS and views, 19 minutes of sign-off, 10 minutes of own scripts). The derivative's record run 21 took 180 minutes beside another run (120 minutes to GDS and views, 30 of sign-off, 30 of own scripts, of which 10 went to an identical second run of the clock-tree stage).
 
 ## Building
 
