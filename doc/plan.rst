@@ -629,9 +629,11 @@ synthesized netlist and floorplan database are bit-identical to run 16's.
 The locked testbench runs unchanged at four paths, and
 ``signoff run --only lock,design,bench,coverage,mutants`` on the derivative
 passed 16 of 16 bench items, coverage 3 of 3 and mutants 2 of 2. Run 18
-also placed the derivative, and its record gives the region densities. The
-clock tree, routed timing, power, IR drop and hold cells of the derivative
-are not measured yet, so the figures given for them below are budgets.
+also placed the derivative, and its record gives the region densities. Run
+19 chose the derivative's clock settings, and run 21 built it to GDS and
+signed it off (SIGNOFF PASS in the working build): setup +58.0 ps at SS, hold
+at least +9.5 ps, 92,638 placed cells, 120.2 mW at TT and a static drop of
+1.76% on the worse rail. The runs' records give the figures in full.
 
 Size
 ~~~~
