@@ -81,6 +81,8 @@ reset        domain       minimum length       release
 Either reset can be asserted alone or with the other, at any time and with
 traffic running. No port accepts a transfer while the logic behind it is in
 reset.
+``hclk`` may stop at any time outside the minimum length of a reset.
+Transfers between the domains then wait for it, and no status is lost.
 
 A core reset alone drops ``cand_ready`` at the second ``clk`` edge after
 ``rst_n`` is first sampled low and clears the whole core domain one edge

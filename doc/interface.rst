@@ -38,8 +38,10 @@ port                 dir    clock   function
 ``irq``              out    hclk    interrupt, level, active high
 ``test_mode``        in     static  scan test; 0 in functional operation
 ``scan_en``          in     clk     scan shift enable; 0 in functional operation
-``scan_in[15:0]``    in     clk     scan chain inputs; 0 in functional operation
-``scan_out[15:0]``   out    clk     scan chain outputs; 0 while ``test_mode`` is low
+``scan_in[14:0]``    in     clk     scan chain inputs; 0 in functional operation
+``scan_in[15]``      in     hclk    scan chain input; 0 in functional operation
+``scan_out[14:0]``   out    clk     scan chain outputs; 0 while ``test_mode`` is low
+``scan_out[15]``     out    hclk    scan chain output; 0 while ``test_mode`` is low
 ===================  =====  ======  =====================================================
 
 ``cand_ready``, ``flow_valid``, ``flow_data``, ``hreadyout`` and ``irq`` are
@@ -245,8 +247,10 @@ cycles while ``flow_ready`` stays high. Nothing inside the pipeline stalls.
 output queue, so back-pressure on ``flow_ready`` stops acceptance before a
 word could be lost. The latency from acceptance to ``flow_valid``, with an
 empty queue, is fixed at ``PIPE_LATENCY`` cycles (at most 20, given in the
-package). Once offered, a flow word stays on ``flow_data`` with ``flow_valid``
-high until it is taken, unless a core reset intervenes.
+package). A flow word is offered from edge A + ``PIPE_LATENCY``, where A
+accepted its pixel, or from the edge at which the previous word is taken,
+whichever is later. Once offered, a flow word stays on ``flow_data`` with
+``flow_valid`` high until it is taken, unless a core reset intervenes.
 
 Registers
 ---------
@@ -259,7 +263,7 @@ address   name                 access  fields                                   
 ========  ===================  ======  ==============================================  ==============
 0x000     ``ID``               RO      [31:16] 0x0FE0, [15:8] version 1,               0x0FE0_01NN
                                        [7:0] ``NUM_PATHS``
-0x004     ``STATUS``           RW1C    [3:0] frame done, stream 3..0                   0
+0x004     ``STATUS``           RW1C    [3:0] frame done, stream 3..0                   0x0000_0100
                                        [4] order error
                                RO      [8] configuration busy
 0x008     ``IRQ_ENABLE``       RW      [4:0] enables for ``STATUS[4:0]``               0
@@ -274,10 +278,10 @@ ratio = 230 (a best match must be about 10% below the second).
 
 ``STATUS[4:0]`` bits are sticky. Writing 1 clears a bit, writing 0 leaves it.
 When a write that clears a bit meets a new event for that bit in the same
-cycle, the bit stays set. ``STATUS[8]`` is high from a write to any
-``PENALTY`` or ``THRESHOLD`` register, and while the core still waits for its
-first configuration after a core reset, until a configuration transfer that
-started after that write has landed in the core. Software that reads
+cycle, the bit stays set. ``STATUS[8]`` is high from a fabric reset or a
+write to any ``PENALTY`` or ``THRESHOLD`` register, and while the core still
+waits for its first configuration after a core reset, until a configuration
+transfer that started after it has landed in the core. Software that reads
 ``STATUS[8]`` low knows that every later pixel uses the written values.
 
 ``irq`` is ``|(STATUS[4:0] & IRQ_ENABLE[4:0])``, registered, so it follows a
@@ -313,7 +317,10 @@ The fabric starts a transfer whenever the handshake is idle and either a
 started, or the core asks for one. The core asks from its reset until a
 transfer lands. A write that meets a transfer in flight is sent by the next
 transfer. A write in the same cycle in which a transfer takes its snapshot is
-also sent by the next transfer.
+also sent by the next transfer. With both clocks running and neither reset
+low, a written value applies to every pixel accepted 64 ``clk`` cycles or more
+after the write's data phase, and ``STATUS[8]`` falls within 64 ``clk`` cycles
+of the last write.
 
 Status moves from the core to the fabric by the same kind of handshake,
 continuously. Each status transfer carries the four frame counters and the
@@ -355,7 +362,11 @@ taken by edge E + 3 is lost. The ports change only on ``clk`` edges.
 Let R be the first edge that samples ``rst_n`` high again. The domain leaves
 reset after edge R + 2, and ``cand_ready`` stays low until a configuration
 transfer has landed. With ``hclk`` running and ``hresetn`` high,
-``cand_ready`` rises within 64 ``clk`` cycles of R.
+``cand_ready`` rises within 64 ``clk`` cycles of R. If ``hresetn`` is low or
+``hclk`` is stopped at R, the 64 cycles count from the release of ``hresetn``
+or the restart of ``hclk``, whichever is later. ``hclk`` may stop at any time
+outside the minimum length of a reset. Transfers between the domains then
+wait for it, and no status is lost.
 A core reset alone keeps every fabric register.
 ``FRAME_COUNT`` shows zero after the next status transfer. Status events not
 yet transferred when the reset hits are lost.
@@ -365,7 +376,9 @@ its reset value, clears ``STATUS``, ``FRAME_COUNT`` and ``irq``, and makes the
 fabric send the default configuration to the core, which then applies to
 every pixel accepted after it lands. The core keeps running. While
 ``hresetn`` is low the slave answers nothing, and it accepts a transfer in the
-first cycle after ``hresetn`` rises.
+first cycle after ``hresetn`` rises. Status events not yet delivered when
+``hresetn`` falls, and events while it is low, are set in ``STATUS`` after it
+rises.
 
 The minimum lengths come from the crossings. A core reset must outlast the
 fabric's two synchronizer flops and its capture cycle, three ``hclk`` cycles
