@@ -292,7 +292,7 @@ check-floorplan:
 	CHECK_LEVEL=$(LEVEL) CHECK_DB=$(CHECK_DB) CHECK_STAGE=$(CHECK_STAGE) $(OPENROAD) scripts/check_floorplan.tcl
 
 # the check must reject each break of the copy by its own rule, and a crash rejects nothing
-FLOORPLAN_BREAKS := "u_path_ur keeps" "u_bank1_wide.u_macro is MY, not R0" "scan_out pins misplaced" "output queue flops lie more" "register file has"
+FLOORPLAN_BREAKS := "u_path_ur keeps" "u_bank1_wide.u_macro is MY, not R0" "scan_out pins misplaced" "output queue flops lie more" "register file has" "is not 3:2 within a site"
 
 check-floorplan-selftest: $(BUILD)/global_place/chondrite_ofe.odb
 	@mkdir -p $(BUILD)/selftest

@@ -7,8 +7,10 @@ link_design chondrite_ofe
 set_repair_dont_use
 read_constraints func
 
-# core size
-# cells, taps and macros fill half of the core, which is a 3:2 rectangle with its long edges north and south.
+# outline
+# cells, taps and macros fill half of a core that is a 3:2 rectangle with its long edges north and south. the die is the
+# 3:2 rectangle of the area of that core with a margin of eight rows on every side, its width a whole number of sites.
+# the core keeps the margin at the west and south edges and takes whole sites and rows inside the die.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -40,6 +42,7 @@ set row_height [expr {[$site getHeight] / double($dbu)}]
 set tap_master [[ord::get_db] findMaster TAPCELL_ASAP7_75t_L]
 set tap_area [expr {[$tap_master getWidth] * [$tap_master getHeight] / double($dbu * $dbu)}]
 set tap_distance 25.0
+set margin [expr {8 * $row_height}]
 
 set utilization 0.50
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
@@ -52,23 +55,23 @@ for {set pass 0} {$pass < 3} {incr pass} {
 }
 set core_height [expr {sqrt($core_area / 1.5)}]
 set core_width [expr {1.5 * $core_height}]
-set core_width [expr {round($core_width / $site_width) * $site_width}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, taps about %.1f um2, computed core %.3f x %.3f um" $cell_area $macro_area $tap_estimate $core_width $core_height]
+set die_area [expr {($core_width + 2 * $margin) * ($core_height + 2 * $margin)}]
+set die_width [expr {round(sqrt(1.5 * $die_area) / $site_width) * $site_width}]
+set die_height [expr {round($die_area / $die_width * $dbu) / double($dbu)}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, taps about %.1f um2, computed die %.3f x %.3f um (%.1f um2)" $cell_area $macro_area $tap_estimate $die_width $die_height $die_area]
 
 # frozen outline
-# from the RTL freeze on, the core is the one that the computation above gave for the level's frozen netlist.
-# a netlist whose computed core differs by more than 2% in area stops here, since the floorplan would then need a new decision.
-set drift [expr {abs($core_width * $core_height / ($frozen_width * $frozen_height) - 1.0)}]
+# from the RTL freeze on, the die is the one that the computation above gave for the level's frozen netlist.
+# a netlist whose computed die differs by more than 2% in area stops here, since the floorplan would then need a new decision.
+set drift [expr {abs($die_width * $die_height / ($frozen_die_width * $frozen_die_height) - 1.0)}]
 if {$drift > 0.02} {
-    error [format "floorplan: computed core differs from the frozen outline by %.1f%%" [expr {100 * $drift}]]
+    error [format "floorplan: computed die differs from the frozen outline by %.1f%%" [expr {100 * $drift}]]
 }
-set core_width $frozen_width
-set core_height $frozen_height
-set margin [expr {8 * $row_height}]
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
-puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
+set die_width $frozen_die_width
+set die_height $frozen_die_height
+set core_width [expr {round(($die_width - 2 * $margin) / $site_width) * $site_width}]
+set core_height [expr {floor(($die_height - 2 * $margin) / $row_height + 1e-6) * $row_height}]
+puts [format "floorplan: die %.3f x %.3f um (%.1f um2, aspect %.5f), core %.3f x %.3f um" $die_width $die_height [expr {$die_width * $die_height}] [expr {$die_width / $die_height}] $core_width $core_height]
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \

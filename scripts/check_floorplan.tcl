@@ -91,9 +91,14 @@ set core_width [microns [$core dx]]
 set core_height [microns [$core dy]]
 set utilization [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
 report [format "utilization %.1f%% of a %.3f x %.3f um core" $utilization $core_width $core_height]
-set aspect [expr {$core_width / $core_height}]
-if {abs($aspect - 1.5) > 0.02} {
-    fail [format "core aspect %.3f is not 3:2" $aspect]
+# the die is 3:2 within the placement grid: its width is within one site of 1.5 times its height
+set site_width [microns [[[lindex [$block getRows] 0] getSite] getWidth]]
+set die_width [microns [$die dx]]
+set die_height [microns [$die dy]]
+set die_excess [expr {$die_width - 1.5 * $die_height}]
+report [format "die %.3f x %.3f um, aspect %.5f, width less 1.5 x height %+.3f um" $die_width $die_height [expr {$die_width / $die_height}] $die_excess]
+if {abs($die_excess) > $site_width} {
+    fail [format "die %.3f x %.3f um is not 3:2 within a site: width less 1.5 x height is %+.3f um" $die_width $die_height $die_excess]
 }
 if {$stage eq "global_place" && abs($utilization - 50.0) > 3.0} {
     fail [format "utilization %.1f%% before repair is not about 50%%" $utilization]

@@ -111,7 +111,7 @@ fakeram_256x64 = 2.0
 figure = "bench_sustained_pixels_per_cycle"
 min = 1.0
 
-# outline fixed at RTL freeze from 50% starting utilization: die 236.790 x 159.300 um
+# die area of the outline fixed at RTL freeze from 50% starting utilization
 [[goal]]
 figure = "die_area_um2"
 min = 37720

@@ -80,7 +80,7 @@ rcx = "build/stack/rcx_m7.rules"
 name = "FF"
 rcx = "build/stack/rcx_m7.rules"
 
-# outline fixed at the four-path level's rtl freeze from 50% starting utilization: die 277.074 x 186.030 um
+# die area of the outline fixed at the four-path level's RTL freeze from 50% starting utilization
 [[goal]]
 figure = "die_area_um2"
 min = 51544

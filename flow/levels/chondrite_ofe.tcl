@@ -1,8 +1,9 @@
 # three paths, eight macros
 
-# frozen outline, from the rtl freeze netlist at 50% starting utilization (4,305 sites by 574 rows)
-set frozen_width 232.470
-set frozen_height 154.980
+# frozen outline, from the rtl freeze netlist at 50% starting utilization: a 3:2 die 4,405 sites wide,
+# around a core of 4,325 sites by 571 rows
+set frozen_die_width 237.870
+set frozen_die_height 158.577
 
 # macro sandwiches: path instance, channel width in um, and the core edge that it is packed against
 set sandwiches {

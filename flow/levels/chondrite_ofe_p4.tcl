@@ -1,8 +1,9 @@
 # four paths, twelve macros
 
-# frozen outline, from the first four-path netlist at 50% starting utilization (5,051 sites by 673 rows)
-set frozen_width 272.754
-set frozen_height 181.710
+# frozen outline, from the first four-path netlist at 50% starting utilization: a 3:2 die 5,149 sites wide,
+# around a core of 5,069 sites by 670 rows
+set frozen_die_width 278.046
+set frozen_die_height 185.380
 
 # macro sandwiches: path instance, channel width in um, and the core edge that it is packed against
 # ul is about a fifth larger than u, so its channel is wider to hold the same density
