@@ -99,8 +99,9 @@ First review
      - 8,000 um2 of cells and 12,640 um2 of macros need 41,280 um2 at 50%,
        but the stated core of 246 x 164 um gave 51.6%.
      - low
-     - The core is derived from cells, taps and macros at 3:2 and fixed at
-       RTL freeze.
+     - The core area is derived from cells, taps and macros at 50%, the die
+       is the 3:2 rectangle of that core's area with an eight-row margin, and
+       both are fixed at RTL freeze.
      - floorplan check script in CI: utilization of the placed database
    * - R10
      - A 126 um macro column with its two 2 um row halos did not fit the
@@ -282,8 +283,8 @@ faults in the outline, the limits and the budgets.
        was then the one target that the project could move without a check
        failing.
      - high
-     - The first synthesis at four paths (run 18) fixes the outline, a die of
-       277.074 x 186.030 um. Its area joins the specification's limits of
+     - The first synthesis at four paths (run 18) fixes the outline's area,
+       51,544 um2, now a 3:2 die of 278.046 x 185.380 um. Its area joins the specification's limits of
        the level as a goal, and until then the level's sign-off
        configuration holds the same goal of 51,544 to 51,545 um2.
      - sign-off's goals check, which passes the die area; the utilization

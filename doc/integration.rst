@@ -2,8 +2,7 @@ Integration notes
 =================
 
 ``chondrite_ofe`` is one flat hard block on ASAP7 with M8 and M9 removed. Its
-die is 236.790 x 159.300 um (outline fixed in run 06) and its top layer is
-M7. It has two asynchronous clock domains, one supply pair and no shape above
+die is a 3:2 rectangle of 237.870 x 158.577 um and its top layer is M7. It has two asynchronous clock domains, one supply pair and no shape above
 M7. The behaviour at the ports is defined in the interface specification.
 
 These notes describe the level ``chondrite_ofe``, built at three aggregation
@@ -17,19 +16,20 @@ databases and views.
 Pins
 ----
 
-Coordinates are in um from the lower-left corner of the die. The core is
-placed 2.16 um (eight rows) inside the die on every side. The spans below are
+Coordinates are in um from the lower-left corner of the die. The core,
+233.550 x 154.170 um, lies 2.16 um (eight rows) inside the die's west, south
+and east edges and 2.247 um inside its north edge. The spans below are
 the regions that the floorplan script gives the pin placer.
 
 ==================  ==================================  =====  ======  ==================
 interface           ports                               edge   layers  span (um)
 ==================  ==================================  =====  ======  ==================
 candidate k         ``cand_data[24k+47:24k+24]``        south  M3, M5  slot of candidate k
-pixel and control   ``cand_data[23:0]``,                south  M3, M5  x 86.69 to 150.10
+pixel and control   ``cand_data[23:0]``,                south  M3, M5  x 87.09 to 150.78
                     ``cand_data[899:600]``,
                     ``cand_valid``, ``cand_ready``,
                     ``clk``, ``rst_n``
-flow output         ``flow_valid``, ``flow_data``,      north  M3, M5  x 118.40 to 165.19
+flow output         ``flow_valid``, ``flow_data``,      north  M3, M5  x 118.94 to 166.27
                     ``flow_ready``
 AHB-Lite            ``hclk``, ``hresetn``, ``hsel``,    north  M3, M5  x 2.16 to 71.60
                     ``haddr``, ``htrans``, ``hwrite``,
@@ -37,13 +37,13 @@ AHB-Lite            ``hclk``, ``hresetn``, ``hsel``,    north  M3, M5  x 2.16 to
                     ``hrdata``, ``hreadyout``,
                     ``hresp``, ``irq``
 scan inputs         ``scan_in[14:0]``                   west   M6      y 2.16 to 42.16
-test control        ``test_mode``, ``scan_en``,         west   M6      y 117.14 to 157.14
+test control        ``test_mode``, ``scan_en``,         west   M6      y 116.33 to 156.33
                     ``scan_in[15]``
 scan outputs        ``scan_out[15:0]``                  east   M6      whole edge
 ==================  ==================================  =====  ======  ==================
 
-The south edge is divided into 33 slots of 7.045 um, one for each cost unit,
-and slot s spans x = 2.16 + 7.045 s to 2.16 + 7.045 (s + 1). Candidate k uses
+The south edge is divided into 33 slots of 7.077 um, one for each cost unit,
+and slot s spans x = 2.16 + 7.077 s to 2.16 + 7.077 (s + 1). Candidate k uses
 slot k for k below 12 and slot k + 9 from 12 on. Slots 12 to 20 hold the
 pixel's own fields and the control pins. The AHB-Lite pins lie over the U
 sandwich at the west edge and the flow pins over the east half of the centre.
@@ -329,7 +329,7 @@ items below.
 item                      ``chondrite_ofe``                             ``chondrite_ofe_p4``
 ========================  ============================================  ==============================================
 ``ID`` register (0x000)   0x0FE0_0103                                   0x0FE0_0104
-die (um)                  236.790 x 159.300 (37,720.6 um2)              277.074 x 186.030 (51,544.1 um2)
+die (um)                  237.870 x 158.577 (37,720.7 um2)              278.046 x 185.380 (51,544.2 um2)
 macros                    4 ``fakeram_256x128``, 4 ``fakeram_256x64``   6 ``fakeram_256x128``, 6 ``fakeram_256x64``
 views                     ``build/flow/views/``                         ``build/flow_p4/views/``
 netlist with supply pins  ``build/flow/final/chondrite_ofe_power.v``    ``build/flow_p4/final/chondrite_ofe_power.v``
@@ -341,8 +341,9 @@ The low byte of ``ID`` is ``NUM_PATHS`` (interface specification, Registers).
 the same file names as the released level's, so the SoC must take every view
 of one level from that level's folder and never mix the two.
 
-The derivative's core is 272.754 x 181.710 um, placed 2.16 um (eight rows)
-inside the die on every side, and its top layer is M7. The pins keep the
+The derivative's die is a 3:2 rectangle too. Its core is 273.726 x
+180.900 um, 2.16 um (eight rows) inside the die's west, south and east edges
+and 2.320 um inside its north edge, and its top layer is M7. The pins keep the
 released edges and layers. The candidate bus, ``clk`` and ``rst_n`` are on
 the south edge, the flow output and AHB-Lite on the north edge, the test
 inputs on the west edge and ``scan_out`` on the east edge. In die
@@ -352,15 +353,15 @@ coordinates the spans are:
 interface           edge   layers  span (um)
 ==================  =====  ======  ==================
 candidate k         south  M3, M5  slot of candidate k
-pixel and control   south  M3, M5  x 101.34 to 175.73
-flow output         north  M3, M5  x 151.04 to 205.47
+pixel and control   south  M3, M5  x 101.70 to 176.35
+flow output         north  M3, M5  x 151.04 to 206.45
 AHB-Lite            north  M3, M5  x 2.16 to 77.60
 scan inputs         west   M6      y 2.16 to 42.16
-test control        west   M6      y 143.87 to 183.87
+test control        west   M6      y 143.06 to 183.06
 scan outputs        east   M6      whole edge
 ==================  =====  ======  ==================
 
-Slot s spans x = 2.16 + 8.265 s to 2.16 + 8.265 (s + 1), and candidate k
+Slot s spans x = 2.16 + 8.295 s to 2.16 + 8.295 (s + 1), and candidate k
 uses slot k below 12 and slot k + 9 from 12 on, as released. The AHB-Lite
 pins lie over the UL sandwich at the west edge and the flow pins over the
 whole centre.

@@ -344,13 +344,17 @@ the SoC ties ``test_mode``, ``scan_en`` and ``scan_in`` to 0.
 Floorplan
 ---------
 
-The outline is a 3:2 rectangle with the long edges north and south, sized at
-RTL freeze so that cells, taps and macros fill 50% of the core. For the frozen
-netlist (9,386 um2 of cells counted as scan flops, 8,427 um2 of macros and
-about 200 um2 of taps) that is a core of 232.470 x 154.980 um (4,305 sites by
-574 rows) inside a die of 236.790 x 159.300 um, 37,720.6 um2, with a margin of
-eight rows on every side. The floorplan script keeps these figures fixed and
-stops if a later netlist would need a core more than 2% larger or smaller.
+The outline is sized at RTL freeze so that cells, taps and macros fill 50% of
+the core. For the frozen netlist (9,386 um2 of cells counted as scan flops,
+8,427 um2 of macros and about 200 um2 of taps) that is a 3:2 core of 232.470 x
+154.980 um, which with a margin of eight rows (2.16 um) on every side takes
+37,720.6 um2. The die is the 3:2 rectangle of that area with the long edges
+north and south: 4,405 sites by 158.577 um, or 237.870 x 158.577 um,
+37,720.7 um2. The core takes whole sites and rows inside it from the eight-row
+margin at the west and south edges: 233.550 x 154.170 um (4,325 sites by 571
+rows), 2.160 um from the east edge and 2.247 um from the north edge. The
+floorplan script keeps the die fixed and stops if a later netlist would need
+a die more than 2% larger or smaller.
 
 The released level is built at ``NUM_PATHS`` = 3, so two macro sandwiches
 hold the eight macros, U at the west edge and UR at the east edge. Data flows
@@ -366,16 +370,16 @@ south band          y 0 to 10.96           input registers near their pins, then
                                            units in a row
 U sandwich          x 0 to 69.44,          bank 0 column, a 36 um channel with the U path,
                     y 10.96 to 141.20      bank 1 column
-UR sandwich         x 163.03 to 232.47,    the same for the UR path
+UR sandwich         x 164.11 to 233.55,    the same for the UR path
                     y 10.96 to 141.20
-centre              x 69.44 to 163.03,     the left path low in the band, then selection,
-                    y 10.96 to 154.98      fallback and conversion where the three paths'
+centre              x 69.44 to 164.11,     the left path low in the band, then selection,
+                    y 10.96 to 154.17      fallback and conversion where the three paths'
                                            results meet, and the output queue at the north
                                            edge under the flow pins
 north band over U   x 0 to 69.44,          register file and crossing, under the AHB-Lite pins
-                    y 141.20 to 154.98
-north band over UR  x 163.03 to 232.47,    no unit of its own
-                    y 141.20 to 154.98
+                    y 141.20 to 154.17
+north band over UR  x 164.11 to 233.55,    no unit of its own
+                    y 141.20 to 154.17
 ==================  =====================  ===================================================
 
 Every port that switches in some mode has a buffer of its own next to its
@@ -397,8 +401,8 @@ UL     0     not built           0.000                   MY
 UL     1     not built           58.698                  R0
 U      0     0.000               79.434                  MY
 U      1     52.704              132.138                 R0
-UR     0     163.026             203.310                 MY
-UR     1     215.730             256.014                 R0
+UR     0     164.106             204.282                 MY
+UR     1     216.810             256.986                 R0
 =====  ====  ==================  ======================  ===========
 
 The x positions follow from the column and channel widths and are snapped
@@ -417,7 +421,7 @@ because 84 um is 1,750 M4 pitches. Abutted at 96.96 um, each upper macro's
 lowest M4 pin broke the spacing rule against the lower macro's obstruction,
 one marker per column that the router could not clear (run 10). With the
 halos the column band runs from y 10.96 to 141.20 um and leaves a north band
-of 13.78 um. The floorplan stage stops on a macro pin off the M4
+of 12.97 um. The floorplan stage stops on a macro pin off the M4
 tracks, a lower macro off the row grid, a macro off the site grid or outside
 the core, and two macros that overlap.
 
@@ -427,7 +431,7 @@ to 10,922 um2), to about 2,030 um2. The placer held the old 22 um channel at
 about 45% (run 03), and a 36 x 130 um channel takes the grown path at 43%,
 with room for the repeaters on the cost buses, the path's clock buffers and
 the taps. A sandwich is then 2 x 16.72 + 36 = 69.44 um wide, and the centre
-93.59 um.
+94.67 um.
 
 Region budgets
 ~~~~~~~~~~~~~~
@@ -441,18 +445,18 @@ utilization of 49.8%.
 region              area um2   budget after        planned  run 09, global
                                repair um2          density  placement
 ==================  =========  ==================  =======  ==============
-south band          2,548      1,205               47%      34.1%
+south band          2,560      1,205               47%      34.1%
 U channel           4,680      2,030               43%      38.7%
 UR channel          4,680      2,030               43%      38.7%
-centre              13,479     5,310               39%      35.2%
-north band over U   974        350                 36%      21.8%
-north band over UR  974        none                         8.0%
+centre              13,558     5,310               39%      35.2%
+north band over U   901        350                 39%      21.8%
+north band over UR  901        none                         8.0%
 ==================  =========  ==================  =======  ==============
 
 Pins
 ~~~~
 
-The south edge is divided into 33 slots of 7.045 um, one under each cost
+The south edge is divided into 33 slots of 7.077 um, one under each cost
 unit. Candidate k uses slot k below 12 and slot k + 9 from 12 on, and slots 12
 to 20 take the pixel's own fields and the control pins.
 
@@ -469,10 +473,10 @@ AHB-Lite             ``hclk``, ``hresetn``, ``hsel``,      north  M3, M5  x 0 to
                      ``hsize``, ``hwdata``, ``hready``,
                      ``hrdata``, ``hreadyout``,
                      ``hresp``, ``irq``
-flow output          ``flow_valid``, ``flow_data``,        north  M3, M5  x 116.2 to 163.0
+flow output          ``flow_valid``, ``flow_data``,        north  M3, M5  x 116.8 to 164.1
                      ``flow_ready``
 scan inputs          ``scan_in[14:0]``                     west   M6      y 0 to 40
-test control         ``test_mode``, ``scan_en``,           west   M6      y 114.98 to 154.98
+test control         ``test_mode``, ``scan_en``,           west   M6      y 114.17 to 154.17
                      ``scan_in[15]``
 scan outputs         ``scan_out[15:0]``                    east   M6      whole edge
 ===================  ====================================  =====  ======  ============================
@@ -494,7 +498,7 @@ Placement fences
 
 During global placement only, the cells of each upper path are fenced into
 the channel between its two bank columns by an exclusive region (core x 16.72
-to 52.70 um for U and 179.75 to 215.73 um for UR, over the column band).
+to 52.70 um for U and 180.83 to 216.81 um for UR, over the column band).
 Without fences the cost inputs and the results pulled about a tenth of each
 path's cell area into the centre behind the bank 1 column (run 09: 89.5% of U
 and 87.3% of UR inside). A fence over the whole sandwich was tried first and
@@ -519,8 +523,9 @@ cells are not yet legal.
 =====================  ===========================================================  ==============
 rule                   limit                                                        run 09
 =====================  ===========================================================  ==============
-outline                core aspect 3:2 within 0.02, utilization 50% within 3        49.8%
-                       points at global placement
+outline                die aspect 3:2 within one site (die width within 0.054 um     49.8%
+                       of 1.5 times its height), utilization 50% within 3 points
+                       at global placement
 macros                 in their columns (within one site in x, exact in y), with
                        the orientations above
 keep-outs              no row, and after legalization no cell but a tap, within a
@@ -695,13 +700,16 @@ The derivative's outline follows the released level's rule on the first
 netlist at four paths. Cells, with each flop counted at the size of its scan
 twin, take 11,898.1 um2, the twelve macros 12,640.3 um2 and the taps about
 255.1 um2. At 50% starting utilization that needs 49,587 um2 of core on a 3:2
-rectangle, which the floorplan stage rounds to 5,051 sites by 673 rows, a
-core of 272.754 x 181.710 um (49,562.1 um2, 50.0%). With a margin of eight
-rows (2.16 um) on every side the die is 277.074 x 186.030 um, 51,544.1 um2,
-17% wider and 17% taller than the released die.
+rectangle, 272.754 x 181.710 um on the site and row grid, which with a margin
+of eight rows (2.16 um) on every side takes 51,544.1 um2. The die is the 3:2
+rectangle of that area: 5,149 sites by 185.380 um, or 278.046 x 185.380 um,
+51,544.2 um2, 17% wider and 17% taller than the released die. The core takes
+whole sites and rows inside it from the eight-row margin at the west and
+south edges: 273.726 x 180.900 um (5,069 sites by 670 rows), 2.160 um from
+the east edge and 2.320 um from the north edge.
 
 This outline is frozen in the level's flow settings. The floorplan stage
-prints the computed core and stops on a netlist whose core would differ from
+prints the computed die and stops on a netlist whose die would differ from
 the frozen one by more than 2% in area. The level's sign-off configuration
 holds the die area as a goal of 51,544 to 51,545 um2, as the specification's
 limits do for the released level.
@@ -715,11 +723,11 @@ UR at the east edge, and UL is added at the west edge. Each sandwich is built
 as at the released level. The floorplan script packs UL and U against the
 west edge and UR against the east edge, and two neighbouring sandwiches meet
 at their pinless column sides with both 2 um halos between them. The centre
-takes the rest of the core width, which is 272.754 um less the three
+takes the rest of the core width, which is 273.726 um less the three
 sandwiches (75.44, 69.44 and 69.44 um) and the two halos between UL and U,
-or 54.434 um. The macro positions are given under Macro columns. The columns
+or 55.406 um. The macro positions are given under Macro columns. The columns
 with their halos span y 10.96 to 141.20 um, as released, which leaves a north
-band of 40.51 um over every sandwich. Coordinates are in um from the
+band of 39.70 um over every sandwich. Coordinates are in um from the
 lower-left corner of the core.
 
 ============  ======================  ====================================================
@@ -731,13 +739,13 @@ UL sandwich   x 0 to 75.44,           bank 0 column, a 42 um channel with the UL
               y 10.96 to 141.20       bank 1 column
 U sandwich    x 79.43 to 148.88,      bank 0 column, a 36 um channel with the U path,
               y 10.96 to 141.20       bank 1 column
-centre        x 148.88 to 203.31,     the left path low, then selection, fallback and
-              y 10.96 to 181.71       conversion where the four paths' results meet, and
+centre        x 148.88 to 204.29,     the left path low, then selection, fallback and
+              y 10.96 to 180.90       conversion where the four paths' results meet, and
                                       the output queue at the north edge under the flow
                                       pins
-UR sandwich   x 203.31 to 272.75,     the same for the UR path
+UR sandwich   x 204.29 to 273.73,     the same for the UR path
               y 10.96 to 141.20
-north band    y 141.20 to 181.71,     register file and crossing over UL, under the
+north band    y 141.20 to 180.90,     register file and crossing over UL, under the
               over the sandwiches     AHB-Lite pins, and the part of selection and the
                                       output queue that does not fit the centre
 ============  ======================  ====================================================
@@ -768,19 +776,19 @@ are given there by region.
 region                 area um2  budget um2  planned  run 18, placed
                                              density
 =====================  ========  ==========  =======  ======================
-south band             2,989     1,205       40%      34.9%
+south band             3,000     1,205       40%      34.9%
 UL channel, 42 x 130   5,460     2,450       45%      42.8%
 U channel, 36 x 130    4,680     2,080       44%      41.6%
 UR channel, 36 x 130   4,680     2,080       44%      41.0%
-centre and north band  18,140    5,700       31%      centre 38.9%, north
+centre and north band  18,083    5,700       32%      centre 38.9%, north
                                                       band 9.9% over UL,
                                                       40.5% over U, 7.5%
                                                       over UR
 =====================  ========  ==========  =======  ======================
 
 The 5,700 um2 are the left path, selection, fallback, conversion and the
-output queue. The centre alone has 9,295 um2 and is narrower than the
-released level's 93.59 um, so the left path may take its height and part of
+output queue. The centre alone has 9,416 um2 and is narrower than the
+released level's 94.67 um, so the left path may take its height and part of
 selection move into the north band. Placement judges the result by the same
 rules as at the released level.
 
@@ -792,17 +800,17 @@ The pins keep the released edges, layers and order, with the spans below.
 =================  =====  ==========================================
 group              edge   span (um)
 =================  =====  ==========================================
-candidate k        south  slot of candidate k, 33 slots of 8.265 um
-pixel and control  south  slots 12 to 20, x 99.18 to 173.57
+candidate k        south  slot of candidate k, 33 slots of 8.295 um
+pixel and control  south  slots 12 to 20, x 99.54 to 174.19
 AHB-Lite           north  x 0 to 75.44, over the UL sandwich
-flow output        north  x 148.88 to 203.31, the whole centre
+flow output        north  x 148.88 to 204.29, the whole centre
 scan inputs        west   y 0 to 40
-test control       west   y 141.71 to 181.71
+test control       west   y 140.90 to 180.90
 scan outputs       east   whole edge
 =================  =====  ==========================================
 
 The flow pins spread over the whole centre rather than its east half, because
-the centre is 54.43 um wide against the released level's 93.59 um. They are
+the centre is 55.41 um wide against the released level's 94.67 um. They are
 placed evenly and in bit order by the floorplan script, as released.
 
 Clock tree

@@ -43,6 +43,6 @@ odb::dbBox_create $pin $layer 0 [expr {[$core yMin] + 1000}] 100 [expr {[$core y
 # the die by release 1.2's rule: a 3:2 core of the present width with a margin of eight rows on every side
 set die [$block getDieArea]
 set margin [expr {8 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
-$block setDieArea [odb::Rect [$die xMin] [$die yMin] [expr {[$core xMax] + $margin}] [expr {[$core yMin] + round([$core dx] / 1.5) + $margin}]]
+$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$core xMax] + $margin}] [expr {[$core yMin] + round([$core dx] / 1.5) + $margin}]]
 
 write_db $::env(BROKEN_DB)
