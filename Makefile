@@ -160,14 +160,23 @@ $(BUILD)/detail_route/chondrite_ofe.odb: $(BUILD)/detail_route/inputs.md5
 
 detail_route: $(BUILD)/detail_route/chondrite_ofe.odb
 
+# one repair pass: mode, pass name, database and parasitics. a pass whose route stopped on a pin without an access point
+# leaves with code 3 and is routed again in a new process from the database that it wrote, up to ten times in all
+define eco_pass
+ECO_MODE=$(1) ECO_PASS=$(2) ECO_DB=$(3) ECO_SPEF=$(4) $(OPENROAD) flow/eco.tcl; code=$$?; attempt=1; \
+	  while [ $$code -eq 3 ] && [ $$attempt -lt 10 ]; do attempt=$$((attempt + 1)); \
+	    ECO_MODE=$(1) ECO_PASS=$(2) ECO_DB=$(@D)/chondrite_ofe_$(2)_retry.odb ECO_SPEF=$(4) ECO_ROUTE_ONLY=1 $(OPENROAD) flow/eco.tcl; code=$$?; \
+	  done; [ $$code -eq 0 ]
+endef
+
 # timing repair on the routed database with extracted parasitics, functional mode first, then shift
 $(BUILD)/eco/inputs.md5: $(BUILD)/detail_route/chondrite_ofe.odb flow/eco.tcl flow/setup.tcl constraints/func.sdc constraints/shift.sdc FORCE
 	$(content_stamp)
 
 $(BUILD)/eco/chondrite_ofe.odb: $(BUILD)/eco/inputs.md5
 	$(call run_stage,{ export $(STAGE_ENV) STAGE_DIR=$(@D); \
-	  ECO_MODE=func ECO_DB=$(BUILD)/detail_route/chondrite_ofe.odb ECO_SPEF=$(BUILD)/detail_route/chondrite_ofe.spef $(OPENROAD) flow/eco.tcl && \
-	  ECO_MODE=shift ECO_DB=$(@D)/chondrite_ofe_func.odb ECO_SPEF=$(@D)/chondrite_ofe_func.spef $(OPENROAD) flow/eco.tcl && \
+	  { $(call eco_pass,func,func,$(BUILD)/detail_route/chondrite_ofe.odb,$(BUILD)/detail_route/chondrite_ofe.spef); } && \
+	  { $(call eco_pass,shift,shift,$(@D)/chondrite_ofe_func.odb,$(@D)/chondrite_ofe_func.spef); } && \
 	  cp $(@D)/chondrite_ofe_shift.odb $(@D)/chondrite_ofe.odb && cp $(@D)/chondrite_ofe_shift.spef $(@D)/chondrite_ofe.spef; })
 	@cat $(@D)/drc_count_func.txt $(@D)/timing_func_after.txt $(@D)/drc_count_shift.txt $(@D)/timing_shift_after.txt
 
@@ -181,8 +190,8 @@ $(BUILD)/recheck/inputs.md5: $(BUILD)/eco/chondrite_ofe.odb flow/eco.tcl flow/se
 
 $(BUILD)/recheck/chondrite_ofe.odb: $(BUILD)/recheck/inputs.md5
 	$(call run_stage,{ export $(STAGE_ENV) STAGE_DIR=$(@D); \
-	  ECO_MODE=func ECO_PASS=recheck ECO_DB=$(BUILD)/eco/chondrite_ofe.odb ECO_SPEF=$(BUILD)/eco/chondrite_ofe.spef $(OPENROAD) flow/eco.tcl && \
-	  ECO_MODE=shift ECO_PASS=recheck_shift ECO_DB=$(@D)/chondrite_ofe_recheck.odb ECO_SPEF=$(@D)/chondrite_ofe_recheck.spef $(OPENROAD) flow/eco.tcl && \
+	  { $(call eco_pass,func,recheck,$(BUILD)/eco/chondrite_ofe.odb,$(BUILD)/eco/chondrite_ofe.spef); } && \
+	  { $(call eco_pass,shift,recheck_shift,$(@D)/chondrite_ofe_recheck.odb,$(@D)/chondrite_ofe_recheck.spef); } && \
 	  cp $(@D)/chondrite_ofe_recheck_shift.odb $(@D)/chondrite_ofe.odb && cp $(@D)/chondrite_ofe_recheck_shift.spef $(@D)/chondrite_ofe.spef; })
 	@cat $(@D)/drc_count_recheck.txt $(@D)/timing_recheck_after.txt $(@D)/drc_count_recheck_shift.txt $(@D)/timing_recheck_shift_after.txt
 
