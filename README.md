@@ -29,7 +29,7 @@ A release's commit is named in the commit that follows it, and every release sta
 
 ## RTL freeze
 
-Release 1.0's RTL is that of commit 3fe9777. The outline was fixed from it at 50% starting utilization (cells, taps and macros over the core, 3:2): core 232.470 x 154.980 um, die 236.790 x 159.300 um, 37,720.6 um2. Release 1.1 changes only the path units (commit dbe3eb6), which register the first loop stage's controls in copies so that no register drives the whole 192-bit select, behind the same ports and behaviour, checked by the locked testbench in `tb/`. Its netlist is 1.8% larger and fits the frozen outline. The derivative's outline was fixed from the first synthesis at four paths (run 18) by the same rule: core 272.754 x 181.710 um, die 277.074 x 186.030 um, 51,544.1 um2.
+Release 1.0's RTL is that of commit 3fe9777. The outline was fixed from it at 50% starting utilization: cells, taps and macros over a 3:2 core of 232.470 x 154.980 um, which with a margin of eight rows on every side takes 37,720.6 um2. The die is the 3:2 rectangle of that area, 237.870 x 158.577 um (4,405 sites wide, 37,720.7 um2), and the core inside it is 233.550 x 154.170 um (4,325 sites by 571 rows), eight rows from the west and south edges. Release 1.1 changes only the path units (commit dbe3eb6), which register the first loop stage's controls in copies so that no register drives the whole 192-bit select, behind the same ports and behaviour, checked by the locked testbench in `tb/`. Its netlist is 1.8% larger and fits the frozen outline. The derivative's outline was fixed from the first synthesis at four paths (run 18) by the same rule: a 3:2 die of 278.046 x 185.380 um (5,149 sites wide, 51,544.2 um2) around a core of 273.726 x 180.900 um (5,069 sites by 670 rows). Both dies hold the requirements' 3:2 outline (Requirements, item 4, Floorplan) within one placement site, which the floorplan check holds in CI.
 
 ## Release 1.1
 
@@ -78,7 +78,8 @@ Open:
 - Hold cells of release 1.1: 4,010 and 267.9 um2 against at most 3,200 and 246 um2, and up to two on one input against one, after three attempts (runs 14, 15 and 16; the best count and area are run 16's, which release 1.1 ships). The candidate registers stand 12 to 24 ps ahead of the mean at FF, which leaves one delay cell on 912 inputs at the clock tree, and routing takes a few picoseconds more from about 700 of them. Scan hops run straight from flop to flop across gate copies (the output queue's entries alone take about 330), and the path units' write-data paths to their pending registers are short. Stitching chains by clock leaf and a second candidate-branch target for the inputs with two cells are the next steps.
 - DRC is judged on the windows that sign-off samples (77 of 384 at the released level, 107 of 532 at the derivative); LVS is a wire trace without device extraction; the SRAMs are black boxes with typical-only timing and stated power.
 - Placed cells are 72,685 in release 1.1 and 92,638 in the derivative, against the plan's 77,000 and 91,000 and the requirements' estimate of 50,000 at four paths; nothing was padded or cut, and the released level stays at three paths, the count nearest the estimate.
-- Scan chains are stitched by location across gate copies at both levels. Keeping each hop behind one clock net, the next step that release 1.1's hold-cell item names for the scan SI class, is not in the flow yet. Run 23 restitched the chains in clock-leaf order in trials of the tree stage: hops between clock nets fell from 5,734 to 1,906 at the derivative and from 4,779 to 1,686 at the released level, and scan SI hold cells at the tree stage fell from 732 to 232 and from 538 to 226, with the stage's timing unchanged. At the released level, the repair stage's route left 64 markers twice (at seven and at eight threads) on the restitched build. Run 25 found the cause in the flow's retry, not in the chains: when the router stops on a pin without access (`DRT-1231`), the stage routes again in the same OpenROAD process, which keeps the stopped route's markers and never clears them. Release 1.2's builds never stopped there. Routing the pass again in a new process routed clean at both levels, and the released level then came to 3,253 hold cells (219.0 um2, 4.5% of placed cells) with up to 3 on one input port (trial T25c, not signed off). The new-process retry, the restitching and the trunk rule are not in the flow; together they change the tree and repair stages of both levels, which then need a record run and a release run each.
+- Scan chains are stitched by location across gate copies at both levels. Keeping each hop behind one clock net, the next step that release 1.1's hold-cell item names for the scan SI class, is not in the flow yet. Run 23 restitched the chains in clock-leaf order in trials of the tree stage: hops between clock nets fell from 5,734 to 1,906 at the derivative and from 4,779 to 1,686 at the released level, and scan SI hold cells at the tree stage fell from 732 to 232 and from 538 to 226, with the stage's timing unchanged. At the released level, the repair stage's route left 64 markers twice (at seven and at eight threads) on the restitched build. Run 25 found the cause in the flow's retry, not in the chains: when the router stops on a pin without access (`DRT-1231`), the stage routes again in the same OpenROAD process, which keeps the stopped route's markers and never clears them. Release 1.2's builds never stopped there. Routing the pass again in a new process routed clean at both levels, and the released level then came to 3,253 hold cells (219.0 um2, 4.5% of placed cells) with up to 3 on one input port (trial T25c, not signed off). The flow routes such a pass again in a new process since commit 6ee41af, which the derivative's 3:2 floorplan needed (run 26). The restitching and the trunk rule are not in the flow; together they change the tree and repair stages of both levels, which then need a record run and a release run each.
+- The trial code of runs 23 and 25 (`runs/23_trial.tcl`, `runs/25_trial.tcl` and its driver `runs/25_trial.sh`) stays in `runs/`, outside the build and CI. It runs at commit e4973a2, on release 1.2's layout, and the new layout does not use it.
 
 Runs are recorded in `runs/`, with a table in `runs/index.rst`. Open sign-off items of both levels stand in `signoff/pending`, which is empty.
 
@@ -110,7 +111,7 @@ The mutants run at one thread because of a defect in signoff 1.6d, which is not 
 | `make global_place` | global placement and scan stitching |
 | `make place` | port buffers, detailed placement and repair at SS and FF |
 | `make cts`, `make global_route` | clock trees with port-register balancing and repair in both modes, global route |
-| `make detail_route`, `make eco`, `make recheck` | detailed route on M2 to M7, repair on the routed database with extracted parasitics (functional, then shift), and a last functional pass on the repaired database with its own extraction |
+| `make detail_route`, `make eco`, `make recheck` | detailed route on M2 to M7, repair on the routed database with extracted parasitics (functional, then shift), and a last pass of each mode on the repaired database with its own extraction; a pass whose route stops on a pin without an access point is routed again in a new process |
 | `make final`, `make gds`, `make views` | fill, GDS, and the hand-off views (abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) |
 | `make power-sources` | copies the floorplan's feed points into `signoff/LEVEL.power.toml` |
 
