@@ -22,9 +22,9 @@ foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
     if {[regexp $hold_pattern [$inst getName]]} {
         lappend hold_cells $inst
-    } elseif {[string match HB* $master_name] && [regexp {^rebuffer[0-9]+$} [$inst getName]]} {
-        # setup repair may rebuffer a net with a delay cell once they are free for hold repair; that cell is a repair
-        # buffer, counted as repair by the cell count
+    } elseif {[string match HB* $master_name] && [regexp {^(rebuffer|wire)[0-9]+$} [$inst getName]]} {
+        # setup repair may rebuffer a net, and design repair buffer a long wire, with a delay cell once they are free
+        # for hold repair; that cell is a repair buffer, counted as repair by the cell count
         lappend rebuffered $inst
     } elseif {[string match HB* $master_name]} {
         lappend misnamed "[$inst getName] ($master_name)"
@@ -36,7 +36,7 @@ if {[llength $rebuffered]} {
         set master [$inst getMaster]
         set area [expr {$area + [$master getWidth] * [$master getHeight] / double([$block getDbUnitsPerMicron]) ** 2}]
     }
-    puts [format "hold_cells: note %d delay cells placed by setup repair (rebuffer<N>), %.2f um2, are not hold cells" [llength $rebuffered] $area]
+    puts [format "hold_cells: note %d delay cells placed by repair (rebuffer<N>, wire<N>), %.2f um2, are not hold cells" [llength $rebuffered] $area]
 }
 
 # a delay cell under another name would be missing from every figure below
