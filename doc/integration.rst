@@ -8,10 +8,10 @@ M7. The behaviour at the ports is defined in the interface specification.
 These notes describe the level ``chondrite_ofe``, built at three aggregation
 paths. The same RTL is also delivered at four paths as the level
 ``chondrite_ofe_p4``, on a larger die. How the two are told apart is given
-under Four-path derivative. Both levels are signed off in release 1.2 (run
-22). The figures of ``chondrite_ofe`` that name run 17, the release run of
-release 1.1, hold for release 1.2 as well, whose release run built the same
-databases and views.
+under Four-path derivative. These notes describe the 3:2 dies of record run
+26, which give SIGNOFF PASS at both levels and which no release run has
+repeated yet. Release 1.2 (run 22), signed off at both levels, has the dies of
+the earlier rule, described in the notes of its commit, 9ae330a.
 
 Pins
 ----
@@ -112,9 +112,8 @@ registers, not from the clock pin. The SoC must therefore balance its own
 registers on these paths to that arrival. Every minimum delay is 0. Inputs
 must hold until the mean arrival, and outputs change no earlier than it.
 Sign-off holds the block's port registers within 5% of the period of the
-mean at every corner (50 ps for ``clk``, 125 ps for ``hclk``); the release
-run of release 1.1 (run 17) measured 21.6 ps for ``clk`` and 7.1 ps for
-``hclk``, both at SS.
+mean at every corner (50 ps for ``clk``, 125 ps for ``hclk``); record run 26
+measured 21.9 ps for ``clk`` and 6.1 ps for ``hclk``, both at SS.
 
 ==========================================  ======  =======  ========
 interface                                   clock   input    output
@@ -179,15 +178,14 @@ its late and early arrival from an ideal edge at the clock pin. The model must
 be timed with a propagated clock at the top, or the timer subtracts the
 model's clock tree delay from its setup arcs.
 
-Clock tree delay in the models of run 17 (the release run of release 1.1),
-from the clock pin to the registers (the models' minimum and maximum clock
+Clock tree delay in the models of record run 26, from the clock pin to the registers (the models' minimum and maximum clock
 tree paths):
 
 =========  ==============  ==============  ==============
 clock      SS (ps)         TT (ps)         FF (ps)
 =========  ==============  ==============  ==============
-``clk``    179 to 259      143 to 217      124 to 197
-``hclk``   66 to 93        51 to 72        43 to 61
+``clk``    181 to 256      146 to 210      128 to 191
+``hclk``   69 to 93        53 to 72        44 to 62
 =========  ==============  ==============  ==============
 
 Power
@@ -195,15 +193,15 @@ Power
 
 VDD and VSS are the block's only supplies, and its M7 straps are its supply
 pins. Each rail has 26 vertical straps, 0.544 um wide, at a pitch of 9.0 um,
-running from y 2.91 to 154.40 um (VDD; VSS from y 2.53 to 154.02, run 17). The abstract lists the lower
+running from y 2.91 to 154.40 um (VDD; VSS from y 2.53 to 154.02, run 26). The abstract lists the lower
 layers of the grid under the same pins, and the SoC connects on M7 alone.
 The abstract obstructs M1 to M7 over the whole outline, and the SoC's stack
 also ends at M7. No SoC wire can therefore cross the block, and signals reach
 it only at the edge pins above.
 
 The supply enters at the feed points, a regular array on the M7 straps that
-the floorplan stage writes into ``signoff/chondrite_ofe.power.toml``. Runs 08
-to 17 used the points below, since the outline and grid are frozen.
+the floorplan stage writes into ``signoff/chondrite_ofe.power.toml``. Run 26
+used the points below.
 
 =====  ======  ================================  ================================
 rail   points  x (um)                            y (um)
@@ -221,16 +219,16 @@ needs an analysis of its own. The analysis runs at the typical corner
 (0.7 V), where 3% is 21 mV.
 
 =====  ===================  ===================  =====================
-rail   limit, both levels   block (run 17)       left to the SoC
+rail   limit, both levels   block (run 26)       left to the SoC
 =====  ===================  ===================  =====================
-VDD    21.0 mV (3%)         7.20 mV (1.03%)      13.80 mV (1.97%)
-VSS    21.0 mV (3%)         7.67 mV (1.10%)      13.33 mV (1.90%)
+VDD    21.0 mV (3%)         7.28 mV (1.04%)      13.72 mV (1.96%)
+VSS    21.0 mV (3%)         7.63 mV (1.09%)      13.37 mV (1.91%)
 =====  ===================  ===================  =====================
 
 These drops are estimates, because the macros count as the assumed 3.0 mW for
-each ``fakeram_256x128`` and 2.0 mW for each ``fakeram_256x64`` (86.7 mW in
-all on the workload, run 17, the release run of release 1.1). A later
-release renews them, and the SoC's share follows the new figure.
+each ``fakeram_256x128`` and 2.0 mW for each ``fakeram_256x64`` (86.4 mW in
+all on the workload, record run 26). A later run renews them, and the SoC's
+share follows the new figure.
 
 Test
 ----
@@ -273,8 +271,7 @@ chains                                        clock   flops  at ``scan_out``
 15                                            hclk    364    true
 ============================================  ======  =====  ====================
 
-These are the lengths of run 17, the release run of release 1.1, 11,879
-flops in all.
+These are the lengths of record run 26, 11,879 flops in all.
 
 Hand-off views
 --------------
@@ -366,18 +363,17 @@ uses slot k below 12 and slot k + 9 from 12 on, as released. The AHB-Lite
 pins lie over the UL sandwich at the west edge and the flow pins over the
 whole centre.
 
-The derivative's figures below are from its record run (run 21), and
-release 1.2's release run (run 22) built the same databases and views from a
-clean checkout, with SIGNOFF PASS under the release bars.
+The derivative's figures below are from record run 26.
 
 ============================================  ==============================================
-figure                                        ``chondrite_ofe_p4``, run 21
+figure                                        ``chondrite_ofe_p4``, run 26
 ============================================  ==============================================
-``clk`` insertion at SS, final extraction      237.8 to 287.1 ps (mean 262.5 ps, skew 49.3 ps)
-``hclk`` insertion at SS                       92.5 to 112.9 ps
-port registers from the mean arrival           20.6 ps (``clk``), 4.7 ps (``hclk``)
-static drop at the 160 feed points of a rail   VDD 1.76% (12.3 mV), VSS 1.74% (12.2 mV)
-power at TT on the workload                    120.2 mW, of which the clock 15.6 mW
+``clk`` insertion at SS, final extraction      231.0 to 333.9 ps (mean 261.3 ps, skew 102.9 ps),
+                                               which misses the 300 ps and 60 ps targets
+``hclk`` insertion at SS                       93.2 to 109.7 ps
+port registers from the mean arrival           27.9 ps (``clk``), 3.7 ps (``hclk``)
+static drop at the 160 feed points of a rail   VDD 1.47% (10.3 mV), VSS 1.38% (9.63 mV)
+power at TT on the workload                    120.4 mW, of which the clock 15.8 mW
 scan chains                                    15 ``clk`` chains of 947 or 948 flops, the
                                                ``hclk`` chain of 364
 ============================================  ==============================================

@@ -544,7 +544,8 @@ layers                 no M8, M9, V7, V8 or V9 in the technology, supply shapes
                        on M1 to M7 and signal wires on M2 to M7
 =====================  ===========================================================  ==============
 
-Run 09 passes every rule at global placement.
+Run 09 passes every rule at global placement, and run 26, on the 3:2 dies,
+passes every rule at both levels.
 
 Scan order
 ~~~~~~~~~~
@@ -647,8 +648,11 @@ signed it off (SIGNOFF PASS in the working build): setup +58.0 ps at SS, hold
 at least +9.5 ps, 92,638 placed cells, 120.2 mW at TT and a static drop of
 1.76% on the worse rail. Run 22, release 1.2's release run, built both
 levels from a clean checkout of commit 9ae330a with the same databases and
-figures and SIGNOFF PASS under the release bars. The runs' records give the
-figures in full.
+figures and SIGNOFF PASS under the release bars. Run 26 laid both levels out
+again on their 3:2 dies: SIGNOFF PASS at both (setup +51.4 ps and hold at
+least +7.6 ps at the derivative, 93,135 placed cells, 120.4 mW), but the
+derivative's clock tree misses its targets there (below). The runs' records
+give the figures in full.
 
 Size
 ~~~~
@@ -856,7 +860,11 @@ level's clock file:
 
 With these the tree stage reads 308.5 ps of insertion and 61.4 ps of skew on
 estimated wires. On the final extraction of run 21 the tree has 287.1 ps of
-insertion and 49.3 ps of skew at SS, within both targets.
+insertion and 49.3 ps of skew at SS, within both targets. On the 3:2 die of
+run 26 the same settings give 337.9 ps at the tree stage and 333.9 ps of
+insertion with 102.9 ps of skew on the final extraction, which miss both
+targets: the UL path's hold-register gates and the UL and UR wide capture
+gates arrive late, while every ungated register is within 279.1 ps.
 
 Scan chains
 ~~~~~~~~~~~

@@ -2,18 +2,20 @@
 
 Chondrite-OFE is the epipolar optical-flow engine of an automotive camera SoC. It takes one pixel per cycle from the gather unit on a 900-bit valid/ready bus, computes the Hamming costs of 24 candidates along the pixel's epipolar line, aggregates them semi-globally along three paths (left, upper and upper-right) or four (with upper-left), picks the best candidate with a subpixel fit, converts it to a flow vector, and falls back to the best local match where the result is not unique. Four camera streams interleave cycle by cycle. A 32-bit AHB-Lite slave on the 400 MHz fabric clock holds the per-stream penalties and thresholds. The block is closed flat on ASAP7 with M8 and M9 removed, at 1.0 GHz at SS (0.63 V, 100 C), as two levels from one RTL: `chondrite_ofe` with eight SRAM macros at `NUM_PATHS` = 3, which is released, and the derivative `chondrite_ofe_p4` with all twelve macros at `NUM_PATHS` = 4, which adds the upper-left path.
 
-<img src="runs/22_routed.png" width="420" alt="routed chondrite_ofe of release 1.2, one colour a unit, macros grey, with a legend"> <img src="runs/22_routed_p4.png" width="420" alt="routed chondrite_ofe_p4 of release 1.2, one colour a unit, macros grey, with a legend">
+<img src="runs/26_routed.png" width="420" alt="routed chondrite_ofe of record run 26 on its 3:2 die, one colour a unit, macros grey, with a legend"> <img src="runs/26_routed_p4.png" width="420" alt="routed chondrite_ofe_p4 of record run 26 on its 3:2 die, one colour a unit, macros grey, with a legend">
 
 **Release 1.2 is signed off at both levels.** Its release run (run 22, `runs/22_release.rst`) built every stage of both levels from a clean checkout of commit 9ae330a with `build/` empty and the lock of its time beside the clone. `make signoff RELEASE=1` and `make signoff RELEASE=1 LEVEL=chondrite_ofe_p4` ran `signoff run signoff/LEVEL.toml -j 8 --release` against the committed `runs/signoff.csv`, whose rows come from the record runs 20 (`chondrite_ofe`) and 21 (`chondrite_ofe_p4`): **SIGNOFF PASS** at each level with 29 checks passed, the lock check and the record check (16 of 16) among them, `signoff/pending` empty and every own script passing. Every sign-off figure but the RTL simulation's run time, and every database and view, equals the record run's. Release 1.2 adds the derivative `chondrite_ofe_p4` with all twelve macros; `chondrite_ofe` in release 1.2 is built by the two-level flow and has release 1.1's databases and figures.
 
-The derivative's outline, 272.754 x 181.710 um of core, was fixed from the first synthesis at four paths (run 18, `runs/18_derivative_placed.rst`), run 19 (`runs/19_derivative_clock_tree.rst`) chose its clock settings, and run 20 (`runs/20_released_level_record.rst`) renewed the released level's record on the two-level flow with every figure unchanged. Run 23 (`runs/23_scan_by_leaf.rst`) tried, after the release, scan chains stitched in clock-leaf order at both levels, and run 25 (`runs/25_eco_retry_trunk.rst`) the repair stage's route after a stop and a rule for the clock trunk; the trials are not in the flow.
+**Release 1.3, the 3:2 die at both levels, is not yet released.** Each level's die is now the 3:2 rectangle of its frozen area (RTL freeze below), and the repair stages route a pass whose route stopped on a pin without an access point again in a new process, which the derivative's new floorplan needed. Record run 26 (`runs/26_die_record.rst`) built both levels from the floorplan on in the working build: **SIGNOFF PASS** at each level with 28 checks passed and `signoff/pending` empty, and it wrote both levels' rows of `runs/signoff.csv`. Every own script passed at `chondrite_ofe`. At `chondrite_ofe_p4` the project's clock-tree check fails: `clk` insertion 333.9 ps against the 300 ps target and skew 102.9 ps against 60 ps at SS, from the UL path's hold-register gates and the UL and UR capture gates (a miss, listed under Closed and open). The release run of both levels from a clean checkout with the lock of its time beside it has not run yet.
+
+The derivative's outline was fixed from the first synthesis at four paths (run 18, `runs/18_derivative_placed.rst`), run 19 (`runs/19_derivative_clock_tree.rst`) chose its clock settings, and run 20 (`runs/20_released_level_record.rst`) renewed the released level's record on the two-level flow with every figure unchanged. Run 23 (`runs/23_scan_by_leaf.rst`) tried, after the release, scan chains stitched in clock-leaf order at both levels, and run 25 (`runs/25_eco_retry_trunk.rst`) the repair stage's route after a stop and a rule for the clock trunk; the trials are not in the flow. Run 26 laid both levels out again on their 3:2 dies.
 
 ## Levels
 
 | level | paths | macros | design description | sign-off configuration | build folder | state |
 |---|---|---|---|---|---|---|
-| `chondrite_ofe` | 3 (left, U, UR) | 8 | `design.json` | `signoff/chondrite_ofe.toml` | `build/flow` | release 1.2 (databases of release 1.1), signed off |
-| `chondrite_ofe_p4` | 4 (left, UL, U, UR) | 12 | `designs/chondrite_ofe_p4.json` | `signoff/chondrite_ofe_p4.toml` | `build/flow_p4` | release 1.2, signed off |
+| `chondrite_ofe` | 3 (left, U, UR) | 8 | `design.json` | `signoff/chondrite_ofe.toml` | `build/flow` | release 1.2 signed off; 3:2 die in record run 26, SIGNOFF PASS, not yet released |
+| `chondrite_ofe_p4` | 4 (left, UL, U, UR) | 12 | `designs/chondrite_ofe_p4.json` | `signoff/chondrite_ofe_p4.toml` | `build/flow_p4` | release 1.2 signed off; 3:2 die in record run 26, SIGNOFF PASS but the clock-tree target missed, not yet released |
 
 Both levels have the top module `chondrite_ofe` and the same ports, clocks, modes, budgets, corners and derate. `OFE_NUM_PATHS`, which the derivative's design description defines for synthesis and the bench, sets the package's `NUM_PATHS` (3 when undefined), and the low byte of the `ID` register reads it. `make LEVEL=chondrite_ofe_p4 TARGET` builds or checks the derivative, and every target without `LEVEL` is the released level's. Each level's frozen outline and sandwiches are in `flow/levels/LEVEL.tcl`, and its clock-tree settings in `flow/levels/LEVEL_clock.tcl`.
 
@@ -25,7 +27,7 @@ Both levels have the top module `chondrite_ofe` and the same ports, clocks, mode
 | 1.1 | 5262fb0 | run 17 (`runs/17_release.rst`) | SIGNOFF PASS |
 | 1.2 | 9ae330a | run 22 (`runs/22_release.rst`), both levels | SIGNOFF PASS at `chondrite_ofe` and `chondrite_ofe_p4` |
 
-A release's commit is named in the commit that follows it, and every release stays buildable from its commit. A release is reproduced with the lock of its own time beside the clone: since the derivative's limits were locked, release 1.1's commit with a later lock beside it fails the lock check on the new file, which that commit does not hold. Release 1.2 is built with `make signoff RELEASE=1` and `make signoff RELEASE=1 LEVEL=chondrite_ofe_p4`.
+A release's commit is named in the commit that follows it, and every release stays buildable from its commit. A release is reproduced with the lock of its own time beside the clone: since the derivative's limits were locked, release 1.1's commit with a later lock beside it fails the lock check on the new file, which that commit does not hold. Release 1.2 is built with `make signoff RELEASE=1` and `make signoff RELEASE=1 LEVEL=chondrite_ofe_p4`, and release 1.3 will be built the same way.
 
 ## RTL freeze
 
@@ -37,31 +39,32 @@ Release 1.1 recovers hold cells, clock insertion and setup margin behind the sam
 
 ## Targets and results
 
-Both columns are release 1.2's, from run 22, its release run, on commit 9ae330a. The released level's figures equal those of release 1.1 (run 17, commit 5262fb0) and of its record runs 16 and 20; the derivative's equal those of its record run 21. Release 1.0's figures are in run 13's record.
+Both columns are record run 26's (`runs/26_die_record.rst`), the 3:2 dies built in the working build; no release run has repeated them yet. Release 1.2's figures are in run 22's record, and release 1.0's in run 13's.
 
-| target | limit | `chondrite_ofe`, release 1.2 (run 22, as release 1.1's run 17) | `chondrite_ofe_p4`, release 1.2 (run 22, as record run 21) |
+| target | limit | `chondrite_ofe`, record run 26 | `chondrite_ofe_p4`, record run 26 |
 |---|---|---|---|
-| setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 (job target +20 ps) | func +63.9 ps, shift +205.1 ps; TT func +124.5, FF +151.5; TNS 0 | func +58.0 ps, shift +147.2 ps; TT func +113.6, FF +140.7; TNS 0 |
-| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 (job target +5 ps) | func +20.3 / +13.6 / +9.1 ps, shift +10.6 / +13.6 / +9.1 ps | func +16.2 / +12.5 / +9.5 ps, shift +14.3 / +12.5 / +9.5 ps |
-| hold cells | release 1.1: at most 3,200, 246 um2, one per input (job targets); derivative: against release 1.1's 5.5% of placed cells | 4,010, 267.9 um2: input port 1,608, SRAM input 24, scan SI 1,371, register to register 1,007; up to 2 on one input (open) | 6,541, 456.2 um2, 7.1% of placed cells: input port 1,697, SRAM input 840, scan SI 1,782, register to register 2,222; up to 2 on one input (open) |
-| clock tree at SS (job targets, final extraction) | clk insertion <= 280 ps (derivative 300 ps), skew <= 60 ps | clk 210.3 to 263.8 ps (skew 53.5), hclk 99.8 to 117.7 ps | clk 237.8 to 287.1 ps (skew 49.3), hclk 92.5 to 112.9 ps |
-| clock-tree cells | | 778 tree (209.5 um2) and 640 clock gates (196.0 um2) | 933 tree (247.1 um2) and 753 clock gates (230.6 um2) |
-| cells after synthesis, placed instances, cell area | about 77,000 placed (planned); derivative about 80,000 and 91,000 | 64,309 after synthesis; 72,685 cells, 10,671.3 um2 | 80,343 after synthesis; 92,638 cells, 13,449.1 um2 |
-| power at TT on the workload | | 86.7 mW (clock 11.7 mW) | 120.2 mW (clock 15.6 mW) |
-| static IR drop | 3% per rail | VDD 1.03% (7.20 mV), VSS 1.10% (7.67 mV) | VDD 1.76% (12.3 mV), VSS 1.74% (12.2 mV) |
+| outline | 3:2 rectangle fixed at RTL freeze (floorplan check: die width within one site of 1.5 x height) | die 237.870 x 158.577 um, width 1.5 x height +0.005 um | die 278.046 x 185.380 um, width 1.5 x height -0.024 um |
+| setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 (job target +20 ps) | func +54.4 ps, shift +207.4 ps; TT func +120.0, FF +148.3; TNS 0 | func +51.4 ps, shift +171.0 ps; TT func +112.1, FF +140.5; TNS 0 |
+| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 (job target +5 ps) | func +22.9 / +14.7 / +9.5 ps, shift +12.0 / +10.4 / +7.8 ps | func +17.1 / +13.3 / +7.6 ps, shift +15.9 / +13.3 / +7.6 ps |
+| hold cells | release 1.1: at most 3,200, 246 um2, one per input (job targets); derivative: against release 1.1's 5.5% of placed cells | 4,096, 273.3 um2: input port 1,652, SRAM input 5, scan SI 1,323, register to register 1,116; up to 2 on one input (open) | 7,051, 492.8 um2, 7.6% of placed cells: input port 1,785, SRAM input 795, scan SI 1,910, register to register 2,561; up to 3 on one input (open) |
+| clock tree at SS (job targets, final extraction) | clk insertion <= 280 ps (derivative 300 ps), skew <= 60 ps | clk 214.1 to 261.2 ps (skew 47.1), hclk 103.7 to 116.8 ps | clk 231.0 to 333.9 ps (skew 102.9; misses both targets, see Closed and open), hclk 93.2 to 109.7 ps |
+| clock-tree cells | | 747 tree (200.8 um2) and 628 clock gates (192.3 um2) | 930 tree (246.8 um2) and 769 clock gates (235.5 um2) |
+| cells after synthesis, placed instances, cell area | about 77,000 placed (planned); derivative about 80,000 and 91,000 | 64,309 after synthesis; 72,738 cells, 10,665.4 um2 | 80,343 after synthesis; 93,135 cells, 13,491.8 um2 |
+| power at TT on the workload | | 86.4 mW (clock 11.3 mW) | 120.4 mW (clock 15.8 mW) |
+| static IR drop | 3% per rail | VDD 1.04% (7.28 mV), VSS 1.09% (7.63 mV) | VDD 1.47% (10.3 mV), VSS 1.38% (9.63 mV) |
 | throughput, four streams | 1.0 pixel per cycle | 1.0 | 1.0 |
-| starting utilization | 50% | 50.3% | 49.9% |
-| die area (frozen outline) | 37,720 to 37,721 um2; derivative 51,544 to 51,545 um2 | 37,720.6 um2 | 51,544.1 um2 (277.074 x 186.030 um) |
-| SLVT share | at most 32% of cells | 2.6% of 72,685 | 2.2% of 92,638 |
-| power straps on M6 and M7 | at most 25% of tracks | 17.2% on M6, 15.6% on M7 | 17.4% on M6, 15.9% on M7 |
+| starting utilization | 50% | 50.4% | 49.9% |
+| die area (frozen outline) | 37,720 to 37,721 um2; derivative 51,544 to 51,545 um2 | 37,720.7 um2 | 51,544.2 um2 |
+| SLVT share | at most 32% of cells | 2.7% of 72,738 | 2.0% of 93,135 |
+| power straps on M6 and M7 | at most 25% of tracks | 17.4% on M6, 15.6% on M7 | 17.4% on M6, 15.9% on M7 |
 | no shape on M8, M9 or their vias | none | none in the GDS | none in the GDS |
-| DRC, LVS, routing | clean | 0 router markers, DRC clean on the sampled windows, LVS by wire trace | 0 router markers, DRC clean on the 107 sampled windows, LVS by wire trace |
-| clock-pin slew at TT | at most 60 ps | 31.3 ps | 34.6 ps |
-| port registers against the mean arrival | 5% of the period | clk 21.6 ps (limit 50), hclk 7.1 ps (limit 125) | clk 20.6 ps (limit 50), hclk 4.7 ps (limit 125) |
+| DRC, LVS, routing | clean | 0 router markers, DRC clean on the 77 sampled windows, LVS by wire trace | 0 router markers, DRC clean on the 107 of 532 sampled windows, LVS by wire trace |
+| clock-pin slew at TT | at most 60 ps | 32.0 ps | 32.9 ps |
+| port registers against the mean arrival | 5% of the period | clk 21.9 ps (limit 50), hclk 6.1 ps (limit 125) | clk 27.9 ps (limit 50), hclk 3.7 ps (limit 125) |
 | slew, capacitance, fanout | Liberty's | none over | none over |
 | scan | 16 chains, full scan | 16 chains of 767, 768 and 364 flops, 1,433 bits shifted through | 16 chains of 947, 948 and 364 flops, 1,610 bits shifted through |
 | coverage and mutants | sign-off's | 100% lines, 98.9% branches, mutants 100% | 100% lines, 98.9% branches, mutants 100% |
-| full sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 29 checks | SIGNOFF PASS with the release bars, 29 checks |
+| full sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (record run; release run not yet run) | SIGNOFF PASS, 28 checks (record run; release run not yet run) |
 
 ## Closed and open
 
@@ -69,15 +72,19 @@ Closed in release 1.0: the three-path floorplan of the plan (macros in their col
 
 Closed in release 1.1 (run 17): setup +63.9 ps at SS (target +20), hold at least +9.1 ps in both modes at every corner (target +5), clk insertion 263.8 ps (target 280) and skew 53.5 ps (target 60) at SS, SRAM-input hold cells 542 to 24, hold-cell area 491.9 to 267.9 um2, and the worst path's select fan-out (a select copy drives 32 pins against 385). The clock-tree architecture change had the plan's design review (Design review, review of the release 1.1 clock tree), whose three findings in the repair margins are answered there.
 
+Closed at both levels in record run 26, for release 1.3, which is not yet released: the 3:2 die of the requirements (Requirements, item 4, Floorplan), held by the floorplan check in CI, which fails on release 1.2's dies; SIGNOFF PASS with setup +54.4 ps and +51.4 ps at SS, hold at least +7.8 ps and +7.6 ps, and at `chondrite_ofe` clk insertion 261.2 ps (target 280) and skew 47.1 ps (target 60) with every own script passing.
+
 Closed for the derivative in release 1.2 (record run 21, release run 22): its outline from the first synthesis at four paths with the die area as a goal, the floorplan of the plan (UL, U and UR at least 99.9% inside their sandwiches, output queue within 35.2 um of the flow pins in run 18), setup +58.0 ps at SS (target +20), hold at least +9.5 ps in both modes at every corner (target +5), clk insertion 287.1 ps (target 300) and skew 49.3 ps (target 60) at SS, SIGNOFF PASS and every own script.
 
 Open:
 
-- Hold cells of the derivative: 6,541 and 456.2 um2, 7.1% of placed cells against release 1.1's 5.5% (run 21, which release 1.2 ships). The SRAMs' clock one level above their leaf adds about 800 SRAM-input cells (run 19's trial K keeps the clock figures with 511 fewer at the tree stage), and scan SI cells grow by about 1,050 after the tree, as at the released level. Run 23's trial SK, with trial K's SRAM clocks and chains stitched in clock-leaf order, routed and repaired but not signed off, came to 4,702 hold cells (329.1 um2), 5.2% of 90,869 placed cells, with 561 on scan SI. Its `clk` insertion read 307.4 ps against the 300 ps target, however, because 30 um of the trunk from the pin's buffer to the root routed on M4 instead of M6 (13 ps more). Run 25's trial T25d added a rule of double width and spacing for that trunk alone: on the same M4 route, `clk` insertion read 291.2 ps (skew 54.9 ps) after the repair stages, with 4,792 hold cells (336.6 um2), 5.3% of 90,955 placed cells; it was not signed off either.
-- The derivative's `clk` insertion of 287.1 ps leaves 12.9 ps to its 300 ps target, about as much as run 23 saw the 30 um trunk stretch from the pin's buffer to the root move with the router's layer choice (M6 in release 1.2, M4 in trial SK: 58.4 against 71.7 ps at SS). Release 1.2's build meets the target, but a rebuild whose route differs may not; the trunk has no rule of its own in the flow yet. Run 25's rule of double width and spacing took the derivative's trunk on M4 from 42.0 to 28.7 ps at SS, but made the released level's trunk 4.0 ps slower (insertion 6.1 ps later, within its 280 ps target), and the trunk's layer still rests on the router.
-- Hold cells of release 1.1: 4,010 and 267.9 um2 against at most 3,200 and 246 um2, and up to two on one input against one, after three attempts (runs 14, 15 and 16; the best count and area are run 16's, which release 1.1 ships). The candidate registers stand 12 to 24 ps ahead of the mean at FF, which leaves one delay cell on 912 inputs at the clock tree, and routing takes a few picoseconds more from about 700 of them. Scan hops run straight from flop to flop across gate copies (the output queue's entries alone take about 330), and the path units' write-data paths to their pending registers are short. Stitching chains by clock leaf and a second candidate-branch target for the inputs with two cells are the next steps.
-- DRC is judged on the windows that sign-off samples (77 of 384 at the released level, 107 of 532 at the derivative); LVS is a wire trace without device extraction; the SRAMs are black boxes with typical-only timing and stated power.
-- Placed cells are 72,685 in release 1.1 and 92,638 in the derivative, against the plan's 77,000 and 91,000 and the requirements' estimate of 50,000 at four paths; nothing was padded or cut, and the released level stays at three paths, the count nearest the estimate.
+- Release 1.3's release run: both levels from a clean checkout of one commit with `build/` empty and the lock of its time beside it. The 3:2 dies are signed off only by the record run 26 so far.
+- Miss: the derivative's clock tree on its 3:2 die. `make check-layout` fails at `chondrite_ofe_p4` in run 26: `clk` insertion 333.9 ps against 300 ps and skew 102.9 ps against 60 ps at SS on the final extraction (sinks 231.0 to 333.9 ps). The late sinks are the UL path's four hold-register gates (192 sinks each, up to 333.9 ps), UL bank 0's wide capture gate (up to 333.0 ps) and UR bank 1's and bank 0's wide capture gates (317.2 and 303.2 ps); every ungated register is within 279.1 ps. The tree stage already read 337.9 ps there, against 308.5 ps for release 1.2's floorplan, whose clock settings (`flow/levels/chondrite_ofe_p4_clock.tcl`) the new floorplan keeps. Sign-off's own clock figures pass (port registers within 27.9 ps of the mean, limit 50). The cause in the tree is not yet found, and the check stays in as a failing step.
+- Hold cells of the derivative: 7,051 and 492.8 um2, 7.6% of placed cells in run 26 (release 1.2: 6,541, 456.2 um2, 7.1%), against release 1.1's 5.5%, with up to 3 on one input. The SRAMs' clock one level above their leaf adds about 800 SRAM-input cells (run 19's trial K keeps the clock figures with 511 fewer at the tree stage), and scan SI cells grow by about 1,050 after the tree, as at the released level. Run 23's trial SK, with trial K's SRAM clocks and chains stitched in clock-leaf order, routed and repaired but not signed off, came to 4,702 hold cells (329.1 um2), 5.2% of 90,869 placed cells, with 561 on scan SI. Its `clk` insertion read 307.4 ps against the 300 ps target, however, because 30 um of the trunk from the pin's buffer to the root routed on M4 instead of M6 (13 ps more). Run 25's trial T25d added a rule of double width and spacing for that trunk alone: on the same M4 route, `clk` insertion read 291.2 ps (skew 54.9 ps) after the repair stages, with 4,792 hold cells (336.6 um2), 5.3% of 90,955 placed cells; it was not signed off either.
+- The derivative's `clk` insertion in release 1.2, 287.1 ps, left 12.9 ps to its 300 ps target, about as much as run 23 saw the 30 um trunk stretch from the pin's buffer to the root move with the router's layer choice (M6 in release 1.2, M4 in trial SK: 58.4 against 71.7 ps at SS). Release 1.2's build meets the target, but a rebuild whose route differs may not; the trunk has no rule of its own in the flow yet. Run 25's rule of double width and spacing took the derivative's trunk on M4 from 42.0 to 28.7 ps at SS, but made the released level's trunk 4.0 ps slower (insertion 6.1 ps later, within its 280 ps target), and the trunk's layer still rests on the router.
+- Hold cells of the released level: 4,096 and 273.3 um2 in run 26 (release 1.2: 4,010 and 267.9 um2) against release 1.1's targets of at most 3,200 and 246 um2, and up to two on one input against one, after three attempts (runs 14, 15 and 16; the best count and area are run 16's, which release 1.1 ships). The candidate registers stand 12 to 24 ps ahead of the mean at FF, which leaves one delay cell on 912 inputs at the clock tree, and routing takes a few picoseconds more from about 700 of them. Scan hops run straight from flop to flop across gate copies (the output queue's entries alone take about 330), and the path units' write-data paths to their pending registers are short. Stitching chains by clock leaf and a second candidate-branch target for the inputs with two cells are the next steps.
+- DRC is judged on the windows that sign-off samples (77 of 384 at the released level, 107 of 532 at the derivative, run 26); LVS is a wire trace without device extraction; the SRAMs are black boxes with typical-only timing and stated power.
+- Placed cells are 72,738 at the released level and 93,135 at the derivative in run 26, against the plan's 77,000 and 91,000 and the requirements' estimate of 50,000 at four paths; nothing was padded or cut, and the released level stays at three paths, the count nearest the estimate.
 - Scan chains are stitched by location across gate copies at both levels. Keeping each hop behind one clock net, the next step that release 1.1's hold-cell item names for the scan SI class, is not in the flow yet. Run 23 restitched the chains in clock-leaf order in trials of the tree stage: hops between clock nets fell from 5,734 to 1,906 at the derivative and from 4,779 to 1,686 at the released level, and scan SI hold cells at the tree stage fell from 732 to 232 and from 538 to 226, with the stage's timing unchanged. At the released level, the repair stage's route left 64 markers twice (at seven and at eight threads) on the restitched build. Run 25 found the cause in the flow's retry, not in the chains: when the router stops on a pin without access (`DRT-1231`), the stage routes again in the same OpenROAD process, which keeps the stopped route's markers and never clears them. Release 1.2's builds never stopped there. Routing the pass again in a new process routed clean at both levels, and the released level then came to 3,253 hold cells (219.0 um2, 4.5% of placed cells) with up to 3 on one input port (trial T25c, not signed off). The flow routes such a pass again in a new process since commit 6ee41af, which the derivative's 3:2 floorplan needed (run 26). The restitching and the trunk rule are not in the flow; together they change the tree and repair stages of both levels, which then need a record run and a release run each.
 - The trial code of runs 23 and 25 (`runs/23_trial.tcl`, `runs/25_trial.tcl` and its driver `runs/25_trial.sh`) stays in `runs/`, outside the build and CI. It runs at commit e4973a2, on release 1.2's layout, and the new layout does not use it.
 
