@@ -234,8 +234,13 @@ In release 1.2's record run 21 the tree stage read 308.5 ps at most, from UR
 bank 1's wide capture gate, and the UL hold-register gates were not among
 the late branches. The clock settings are the same, so the tree built on the
 new floorplan puts some copies of these gates, or the buffers that feed them,
-about 30 ps later than before; which of them, and why, was not read in this
-run. Sign-off's clock figures pass: port registers within 27.9 ps of the mean
+about 30 ps later than before. A read of the final database at SS (a short
+script outside the repository, on run 26's extraction) finds every one of
+the 432 sinks later than 300 ps on one of 31 gate copies: the UL path's
+hold-register and bank 0 capture copies at x 21 to 41 um, y 15 to 30 um, and
+UR's wide capture copies at x 239 to 256 um, y 21 to 50 um (die
+coordinates), the south ends of the two outermost channels. Why the tree
+reaches them later was not read in this run. Sign-off's clock figures pass: port registers within 27.9 ps of the mean
 (limit 50), clock-pin slew 32.9 ps at TT (limit 60), and its own skew figure
 reads 86.9 ps, which it does not bound.
 
