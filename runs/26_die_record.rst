@@ -239,8 +239,22 @@ script outside the repository, on run 26's extraction) finds every one of
 the 432 sinks later than 300 ps on one of 31 gate copies: the UL path's
 hold-register and bank 0 capture copies at x 21 to 41 um, y 15 to 30 um, and
 UR's wide capture copies at x 239 to 256 um, y 21 to 50 um (die
-coordinates), the south ends of the two outermost channels. Why the tree
-reaches them later was not read in this run. Sign-off's clock figures pass: port registers within 27.9 ps of the mean
+coordinates), the south ends of the two outermost channels. The latest sink,
+``gen_up_left.u_path_ul.gen_hold.gen_stream[0].stored[49]_reg``, is clocked
+through::
+
+    clk_port_buffer10804             BUFx24_ASAP7_75t_SL   (101.0,   2.7)  output at  31.9 ps
+    clkbuf_0_clk_trunk10804          BUFx16f_ASAP7_75t_SL  (130.9,  98.0)             88.3
+    clkbuf_1_0_0_clk_trunk10804      BUFx12f_ASAP7_75t_SL  (100.4,  98.0)            111.1
+    clkbuf_2_0_0_clk_trunk10804      BUFx12f_ASAP7_75t_SL  (110.4,  75.1)            137.0
+    clkbuf_3_0_0_clk_trunk10804      BUFx12f_ASAP7_75t_SL  ( 56.4,  36.5)            207.5  (slew 94.6 ps)
+    ...gen_stream[0].u_hold_gate.u_cell_part4  ICGx4_ASAP7_75t_L  (26.1, 30.0)  clock pin 277.7 (slew 228.8 ps), output 332.5
+
+The net of ``clkbuf_3_0_0`` has 33 loads over x 21 to 102 um and y 15 to 48
+um: 28 ``ICGx4`` gate copies, 4 leaf buffers and the load cell ``clkload0``
+(``CKINVDCx8``, at (102, 48)), with 49.9 to 73.6 fF of pins and 20.0 fF of
+wire. The tree's split of upper buffers whose loads span more than 45 um
+(``branch_span_um``) did not act on it. Why was not read in this run. Sign-off's clock figures pass: port registers within 27.9 ps of the mean
 (limit 50), clock-pin slew 32.9 ps at TT (limit 60), and its own skew figure
 reads 86.9 ps, which it does not bound.
 

@@ -79,7 +79,7 @@ Closed for the derivative in release 1.2 (record run 21, release run 22): its ou
 Open:
 
 - Release 1.3's release run: both levels from a clean checkout of one commit with `build/` empty and the lock of its time beside it. The 3:2 dies are signed off only by the record run 26 so far.
-- Miss: the derivative's clock tree on its 3:2 die. `make check-layout` fails at `chondrite_ofe_p4` in run 26: `clk` insertion 333.9 ps against 300 ps and skew 102.9 ps against 60 ps at SS on the final extraction (sinks 231.0 to 333.9 ps). The late sinks are the UL path's four hold-register gates (192 sinks each, up to 333.9 ps), UL bank 0's wide capture gate (up to 333.0 ps) and UR bank 1's and bank 0's wide capture gates (317.2 and 303.2 ps); every ungated register is within 279.1 ps. The tree stage already read 337.9 ps there, against 308.5 ps for release 1.2's floorplan, whose clock settings (`flow/levels/chondrite_ofe_p4_clock.tcl`) the new floorplan keeps. Sign-off's own clock figures pass (port registers within 27.9 ps of the mean, limit 50). Every one of the 432 sinks later than 300 ps hangs on one of 31 gate copies at the south ends of the outermost channels: UL's hold-register and bank 0 capture copies at x 21 to 41 um, y 15 to 30 um, and UR's wide capture copies at x 239 to 256 um, y 21 to 50 um (die coordinates, read on run 26's final database). Why the tree reaches them about 30 ps later than before is not yet found, and the check stays in as a failing step.
+- Miss: the derivative's clock tree on its 3:2 die. `make check-layout` fails at `chondrite_ofe_p4` in run 26: `clk` insertion 333.9 ps against 300 ps and skew 102.9 ps against 60 ps at SS on the final extraction (sinks 231.0 to 333.9 ps). The late sinks are the UL path's four hold-register gates (192 sinks each, up to 333.9 ps), UL bank 0's wide capture gate (up to 333.0 ps) and UR bank 1's and bank 0's wide capture gates (317.2 and 303.2 ps); every ungated register is within 279.1 ps. The tree stage already read 337.9 ps there, against 308.5 ps for release 1.2's floorplan, whose clock settings (`flow/levels/chondrite_ofe_p4_clock.tcl`) the new floorplan keeps. Sign-off's own clock figures pass (port registers within 27.9 ps of the mean, limit 50). Every one of the 432 sinks later than 300 ps hangs on one of 31 gate copies at the south ends of the outermost channels: UL's hold-register and bank 0 capture copies at x 21 to 41 um, y 15 to 30 um, and UR's wide capture copies at x 239 to 256 um, y 21 to 50 um (die coordinates, read on run 26's final database). The UL copies hang directly on an upper-tree net, `clknet_3_0_0_clk_trunk10804`: its `BUFx12f` at (56.4, 36.5) drives 28 `ICGx4` gate copies, 4 leaf buffers and the tree's load cell `clkload0` (a `CKINVDCx8` at (102, 48)), 33 loads over x 21 to 102 um with 70 to 94 fF. The slew is 94.6 ps at the buffer and 228.8 ps at the farthest gate copy's clock pin, which arrives at 277.7 ps and leaves the gate at 332.5 ps. The flow's split of upper-tree buffers whose loads span more than 45 um did not act on this net; why is not yet read. The check stays in as a failing step.
 - Hold cells of the derivative: 7,051 and 492.8 um2, 7.6% of placed cells in run 26 (release 1.2: 6,541, 456.2 um2, 7.1%), against release 1.1's 5.5%, with up to 3 on one input. The SRAMs' clock one level above their leaf adds about 800 SRAM-input cells (run 19's trial K keeps the clock figures with 511 fewer at the tree stage), and scan SI cells grow by about 1,050 after the tree, as at the released level. Run 23's trial SK, with trial K's SRAM clocks and chains stitched in clock-leaf order, routed and repaired but not signed off, came to 4,702 hold cells (329.1 um2), 5.2% of 90,869 placed cells, with 561 on scan SI. Its `clk` insertion read 307.4 ps against the 300 ps target, however, because 30 um of the trunk from the pin's buffer to the root routed on M4 instead of M6 (13 ps more). Run 25's trial T25d added a rule of double width and spacing for that trunk alone: on the same M4 route, `clk` insertion read 291.2 ps (skew 54.9 ps) after the repair stages, with 4,792 hold cells (336.6 um2), 5.3% of 90,955 placed cells; it was not signed off either.
 - The derivative's `clk` insertion in release 1.2, 287.1 ps, left 12.9 ps to its 300 ps target, about as much as run 23 saw the 30 um trunk stretch from the pin's buffer to the root move with the router's layer choice (M6 in release 1.2, M4 in trial SK: 58.4 against 71.7 ps at SS). Release 1.2's build meets the target, but a rebuild whose route differs may not; the trunk has no rule of its own in the flow yet. Run 25's rule of double width and spacing took the derivative's trunk on M4 from 42.0 to 28.7 ps at SS, but made the released level's trunk 4.0 ps slower (insertion 6.1 ps later, within its 280 ps target), and the trunk's layer still rests on the router.
 - Hold cells of the released level: 4,096 and 273.3 um2 in run 26 (release 1.2: 4,010 and 267.9 um2) against release 1.1's targets of at most 3,200 and 246 um2, and up to two on one input against one, after three attempts (runs 14, 15 and 16; the best count and area are run 16's, which release 1.1 ships). The candidate registers stand 12 to 24 ps ahead of the mean at FF, which leaves one delay cell on 912 inputs at the clock tree, and routing takes a few picoseconds more from about 700 of them. Scan hops run straight from flop to flop across gate copies (the output queue's entries alone take about 330), and the path units' write-data paths to their pending registers are short. Stitching chains by clock leaf and a second candidate-branch target for the inputs with two cells are the next steps.
