@@ -588,46 +588,95 @@ proc split_clock_branches {span_um {count 0} {reach 1.0} {pattern clkbuf_*_clk_t
         if {$registers || [llength $loads] < 2} continue
         set parts [split_sinks $loads $span $count]
         if {[llength $parts] < 2} continue
-        set master [$inst getMaster]
-        lassign [$inst getLocation] from_x from_y
-        set index 0
-        foreach part $parts {
-            set sum_x 0
-            set sum_y 0
-            foreach load $part {
-                incr sum_x [lindex $load 1]
-                incr sum_y [lindex $load 2]
-            }
-            set to_x [expr {$sum_x / double([llength $part]) - [$master getWidth] / 2.0}]
-            set to_y [expr {$sum_y / double([llength $part]) - [$master getHeight] / 2.0}]
-            # reach below 1 stops the copy short of its part's centre, on the way from the buffer's old place
-            set x [expr {round($from_x + $reach * ($to_x - $from_x))}]
-            set y [expr {round($from_y + $reach * ($to_y - $from_y))}]
-            if {$index == 0} {
-                set driver $inst
-            } else {
-                set name "[$inst getName]_branch$index"
-                while {[$block findInst $name] ne "NULL"} {
-                    append name _
-                }
-                set driver [odb::dbInst_create $block $master $name]
-                [$driver findITerm A] connect [[$inst findITerm A] getNet]
-                set part_net [odb::dbNet_create $block "${name}_net"]
-                $part_net setSigType CLOCK
-                [$driver findITerm Y] connect $part_net
-                foreach load $part {
-                    set iterm [lindex $load 0]
-                    $iterm disconnect
-                    $iterm connect $part_net
-                }
-                incr clones
-            }
-            $driver setLocation $x $y
-            $driver setPlacementStatus PLACED
-            incr index
-        }
+        incr clones [clone_clock_driver $inst $parts $reach _branch]
     }
     puts [format "split_clock_branches: %d clones for upper tree buffers whose loads span more than %.0f um" $clones $span_um]
+}
+
+# one copy of a clock buffer for each part of its loads, fed from the buffer's own input net; the buffer keeps the
+# first part. reach below 1 stops each copy short of its part's centre, on the way from the buffer's old place.
+# returns the number of copies.
+proc clone_clock_driver {inst parts reach suffix} {
+    set block [ord::get_db_block]
+    set master [$inst getMaster]
+    lassign [$inst getLocation] from_x from_y
+    set index 0
+    set clones 0
+    foreach part $parts {
+        set sum_x 0
+        set sum_y 0
+        foreach load $part {
+            incr sum_x [lindex $load 1]
+            incr sum_y [lindex $load 2]
+        }
+        set to_x [expr {$sum_x / double([llength $part]) - [$master getWidth] / 2.0}]
+        set to_y [expr {$sum_y / double([llength $part]) - [$master getHeight] / 2.0}]
+        set x [expr {round($from_x + $reach * ($to_x - $from_x))}]
+        set y [expr {round($from_y + $reach * ($to_y - $from_y))}]
+        if {$index == 0} {
+            set driver $inst
+        } else {
+            set name "[$inst getName]$suffix$index"
+            while {[$block findInst $name] ne "NULL"} {
+                append name _
+            }
+            set driver [odb::dbInst_create $block $master $name]
+            [$driver findITerm A] connect [[$inst findITerm A] getNet]
+            set part_net [odb::dbNet_create $block "${name}_net"]
+            $part_net setSigType CLOCK
+            [$driver findITerm Y] connect $part_net
+            foreach load $part {
+                set iterm [lindex $load 0]
+                $iterm disconnect
+                $iterm connect $part_net
+            }
+            incr clones
+        }
+        $driver setLocation $x $y
+        $driver setPlacementStatus PLACED
+        incr index
+    }
+    return $clones
+}
+
+# the level above the gate tree's last upper level
+# splitting the last level puts all its copies on the net above, which then spans the copies' parts: in the
+# derivative's 3:2 floorplan (run 27) one such net in the east carried 16 copies, with 75 ps of slew and 90 um of wire
+# to the UR capture gates, and one stage there took 97 ps against about 40 elsewhere. each buffer of the given gate-tree
+# level whose loads are clock buffers and gates only and span more than span_um gets a copy for each part.
+proc split_upper_clock_branches {level span_um reach} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set span [expr {round($span_um * $dbu)}]
+    set drivers {}
+    foreach inst [$block getInsts] {
+        if {[regexp "^clkbuf_${level}_\\d+_\\d+_clk_trunk\\d+\$" [$inst getName]]} {
+            lappend drivers $inst
+        }
+    }
+    set clones 0
+    foreach inst $drivers {
+        set output [$inst findITerm Y]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+        set loads {}
+        set others 0
+        foreach iterm [[$output getNet] getITerms] {
+            if {$iterm eq $output} continue
+            set load [$iterm getInst]
+            if {[string match clkload* [$load getName]]} continue
+            if {![string match clkbuf_* [$load getName]] && ![string match ICG* [[$load getMaster] getName]]} {
+                incr others
+                continue
+            }
+            lassign [$iterm getAvgXY] found x y
+            lappend loads [list $iterm $x $y]
+        }
+        if {$others || [llength $loads] < 2} continue
+        set parts [split_sinks $loads $span]
+        if {[llength $parts] < 2} continue
+        incr clones [clone_clock_driver $inst $parts $reach _upper]
+    }
+    puts [format "split_upper_clock_branches: %d clones for level %d buffers whose loads span more than %.0f um" $clones $level $span_um]
 }
 
 # clock gates hang one level above the leaves of their clock's tree, beside the leaf buffers

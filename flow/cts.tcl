@@ -149,10 +149,17 @@ estimate_parasitics -placement
 # late gated branches
 # the tree builder balances the gate copies' clock pins with the registers' own, so the registers behind a copy come
 # one gate delay late. the path units' capture and state registers behind their copies were the latest sinks (up to
-# 30 ps after the mean at ss), and each copy more than 15 ps late moves up one level. moving late leaf buffers the
-# same way loaded the upper nets and made the latest register leaves 20 ps later.
-advance_late_gates 15
-estimate_parasitics -placement
+# 30 ps after the mean at ss), and each copy more than the level's threshold late moves up one level. moving late
+# leaf buffers the same way loaded the upper nets and made the latest register leaves 20 ps later.
+if {$late_gate_ps ne ""} {
+    advance_late_gates $late_gate_ps
+    estimate_parasitics -placement
+}
+# the level above the gate tree's last upper level, where the level asks for it
+if {$upper_branch_span_um > 0} {
+    split_upper_clock_branches 2 $upper_branch_span_um 0.5
+    estimate_parasitics -placement
+}
 foreach threshold $gate_balance_ps {
     balance_gate_copies $threshold BUFx12f_ASAP7_75t_SL
     estimate_parasitics -placement
