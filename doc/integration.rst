@@ -8,9 +8,9 @@ M7. The behaviour at the ports is defined in the interface specification.
 These notes describe the level ``chondrite_ofe``, built at three aggregation
 paths. The same RTL is also delivered at four paths as the level
 ``chondrite_ofe_p4``, on a larger die. How the two are told apart is given
-under Four-path derivative. These notes describe the 3:2 dies of record run
-26, which give SIGNOFF PASS at both levels and which no release run has
-repeated yet. Release 1.2 (run 22), signed off at both levels, has the dies of
+under Four-path derivative. These notes describe the 3:2 dies of the record
+runs 26 (``chondrite_ofe``) and 27 (``chondrite_ofe_p4``), which give SIGNOFF
+PASS at both levels and which no release run has repeated yet. Release 1.2 (run 22), signed off at both levels, has the dies of
 the earlier rule, described in the notes of its commit, 9ae330a.
 
 Pins
@@ -363,17 +363,16 @@ uses slot k below 12 and slot k + 9 from 12 on, as released. The AHB-Lite
 pins lie over the UL sandwich at the west edge and the flow pins over the
 whole centre.
 
-The derivative's figures below are from record run 26.
+The derivative's figures below are from record run 27.
 
 ============================================  ==============================================
-figure                                        ``chondrite_ofe_p4``, run 26
+figure                                        ``chondrite_ofe_p4``, run 27
 ============================================  ==============================================
-``clk`` insertion at SS, final extraction      231.0 to 333.9 ps (mean 261.3 ps, skew 102.9 ps),
-                                               which misses the 300 ps and 60 ps targets
-``hclk`` insertion at SS                       93.2 to 109.7 ps
-port registers from the mean arrival           27.9 ps (``clk``), 3.7 ps (``hclk``)
-static drop at the 160 feed points of a rail   VDD 1.47% (10.3 mV), VSS 1.38% (9.63 mV)
-power at TT on the workload                    120.4 mW, of which the clock 15.8 mW
+``clk`` insertion at SS, final extraction      233.2 to 280.3 ps (mean 257.6 ps, skew 47.2 ps)
+``hclk`` insertion at SS                       93.0 to 109.4 ps
+port registers from the mean arrival           18.8 ps (``clk``), 4.2 ps (``hclk``)
+static drop at the 160 feed points of a rail   VDD 1.24% (8.69 mV), VSS 1.89% (13.2 mV)
+power at TT on the workload                    119.6 mW, of which the clock 15.0 mW
 scan chains                                    15 ``clk`` chains of 947 or 948 flops, the
                                                ``hclk`` chain of 364
 ============================================  ==============================================

@@ -858,13 +858,15 @@ level's clock file:
 * every gate copy whose registers stand more than 15 ps ahead of the mean at
   SS gets a delay buffer in front of its clock pin.
 
-With these the tree stage reads 308.5 ps of insertion and 61.4 ps of skew on
-estimated wires. On the final extraction of run 21 the tree has 287.1 ps of
-insertion and 49.3 ps of skew at SS, within both targets. On the 3:2 die of
-run 26 the same settings give 337.9 ps at the tree stage and 333.9 ps of
-insertion with 102.9 ps of skew on the final extraction, which miss both
-targets: the UL path's hold-register gates and the UL and UR wide capture
-gates arrive late, while every ungated register is within 279.1 ps.
+* no gate copy moves up a level from its leaf, since copies so moved
+  crowd the last upper level's nets after that level has been split by span,
+* the gate tree's second-level buffers whose loads, the last level's buffers
+  and copies, span more than 45 um get a copy for each part, halfway towards
+  it, since the last level's split hangs all its copies on the level above.
+
+With these the tree stage reads 297.9 ps of insertion and 49.4 ps of skew on
+estimated wires, and on the final extraction the tree has 280.3 ps of
+insertion and 47.2 ps of skew at SS, within both targets (3:2 die, run 27).
 
 Scan chains
 ~~~~~~~~~~~
