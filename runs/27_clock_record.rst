@@ -245,6 +245,6 @@ Clock-tree cells: 925 tree buffers (245.7 um2) and 769 clock-gate copies
 CI
 --
 
-CI does not run the tree stage. No step of CI changed with commit 2020bf6,
-and CI was not run again locally for it; the last local CI run is run 26's
-(commit 4a0bca1, 17 of 17).
+CI does not run the tree stage. ``bash .ci/run`` on a fresh clone of commit
+20dcd53 with an empty HOME and the machine's tools, with nothing else
+running: 17 passed, 0 failed, in 948 s.
