@@ -96,8 +96,8 @@ stream, because the first accepted pixel loads the rotation. ``FRAME_COUNT`` rea
 status events not yet transferred are lost.
 
 A fabric reset alone returns every register to its reset value, clears
-``STATUS``, ``FRAME_COUNT`` and ``irq``, and sends the default configuration
-to the core. The core keeps running, and pixels accepted after the transfer
+``STATUS[4:0]``, ``FRAME_COUNT`` and ``irq``, and sends the default
+configuration to the core. The core keeps running, and pixels accepted after the transfer
 lands use the defaults. The slave answers nothing while ``hresetn`` is low
 and accepts a transfer in the first cycle after it rises.
 

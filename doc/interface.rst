@@ -372,9 +372,9 @@ A core reset alone keeps every fabric register.
 yet transferred when the reset hits are lost.
 
 ``hresetn`` acts directly on the fabric domain. It returns every register to
-its reset value, clears ``STATUS``, ``FRAME_COUNT`` and ``irq``, and makes the
-fabric send the default configuration to the core, which then applies to
-every pixel accepted after it lands. The core keeps running. While
+its reset value, clears ``STATUS[4:0]``, ``FRAME_COUNT`` and ``irq``, and
+makes the fabric send the default configuration to the core, which then
+applies to every pixel accepted after it lands. The core keeps running. While
 ``hresetn`` is low the slave answers nothing, and it accepts a transfer in the
 first cycle after ``hresetn`` rises. Status events not yet delivered when
 ``hresetn`` falls, and events while it is low, are set in ``STATUS`` after it
