@@ -40,6 +40,7 @@ run  commit        stage         WNS                   TNS      hold   overflow 
 25   working tree  last passes   +36.9 (extracted)     0        +9.9   0         0                     10,578  trials: repair retry in a new process clears S3R's 64 markers; trunk rule: p4 clk 291.2 ps, 4,792 hold cells (5.3%); p3 6 ps later
 26   6ee41af       sign-off      +51.4 (sign-off)      0        +7.6   0         0                     10,578  3:2 dies, record run of both levels: SIGNOFF PASS at both; p4 clk 333.9 ps, skew 102.9 ps miss 300 and 60
 27   2020bf6       sign-off      +29.3 (sign-off)      0        +7.8   0         0                     10,578  p4 gate tree: second level split, no copy advanced; SIGNOFF PASS (record run), clk 280.3 ps, skew 47.2 ps
+28   3124afb       sign-off      +29.3 (sign-off)      0        +7.8   0         0                     as 27   release 1.3: both levels on their 3:2 dies from a clean checkout, SIGNOFF PASS under the release bars (as runs 26 and 27)
 ===  ============  ============  ====================  =======  =====  ========  ====================  ======  =============================================================
 
 Runs 18 on build the four-path derivative ``chondrite_ofe_p4`` unless the row names ``chondrite_ofe``; its area is cell area
@@ -54,4 +55,4 @@ Records: ``01_trial_four_paths.rst``, ``02_three_paths.rst``,
 ``05_detail_route_start.rst``, ``06_first_routed.rst``, ``07_signoff_probes.rst``, ``08_clean_signoff.rst``,
 ``09_three_path_floorplan.rst``, ``10_three_path_signoff.rst``, ``11_release_candidate.rst``,
 ``12_first_pass.rst``, ``13_release.rst``, ``14_clock_tree.rst``,
-``15_balanced_branch.rst``, ``16_record.rst``, ``17_release.rst``, ``18_derivative_placed.rst``, ``19_derivative_clock_tree.rst``, ``20_released_level_record.rst``, ``21_derivative_record.rst``, ``22_release.rst``, ``23_scan_by_leaf.rst`` (with its trial code ``23_trial.tcl``), ``24_ci_mutants.rst``, ``25_eco_retry_trunk.rst`` (with its trial code ``25_trial.tcl`` and driver ``25_trial.sh``), ``26_die_record.rst``, ``27_clock_record.rst`` (with its trial driver ``27_trial.sh``, the trial's split ``27_upper_split.tcl`` and the reading scripts ``27_upper_nets.tcl``, ``27_gate_tree.tcl`` and ``27_late_gates.tcl``).
+``15_balanced_branch.rst``, ``16_record.rst``, ``17_release.rst``, ``18_derivative_placed.rst``, ``19_derivative_clock_tree.rst``, ``20_released_level_record.rst``, ``21_derivative_record.rst``, ``22_release.rst``, ``23_scan_by_leaf.rst`` (with its trial code ``23_trial.tcl``), ``24_ci_mutants.rst``, ``25_eco_retry_trunk.rst`` (with its trial code ``25_trial.tcl`` and driver ``25_trial.sh``), ``26_die_record.rst``, ``27_clock_record.rst`` (with its trial driver ``27_trial.sh``, the trial's split ``27_upper_split.tcl`` and the reading scripts ``27_upper_nets.tcl``, ``27_gate_tree.tcl`` and ``27_late_gates.tcl``), ``28_release.rst``.
