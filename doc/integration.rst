@@ -8,9 +8,11 @@ M7. The behaviour at the ports is defined in the interface specification.
 These notes describe the level ``chondrite_ofe``, built at three aggregation
 paths. The same RTL is also delivered at four paths as the level
 ``chondrite_ofe_p4``, on a larger die. How the two are told apart is given
-under Four-path derivative. These notes describe the 3:2 dies of the record
-runs 26 (``chondrite_ofe``) and 27 (``chondrite_ofe_p4``), which give SIGNOFF
-PASS at both levels and which no release run has repeated yet. Release 1.2 (run 22), signed off at both levels, has the dies of
+under Four-path derivative. These notes describe release 1.3 (commit
+3124afb), the 3:2 dies of the record runs 26 (``chondrite_ofe``) and 27
+(``chondrite_ofe_p4``), which its release run 28 repeated from a clean
+checkout with SIGNOFF PASS at both levels and the same databases and
+figures. Release 1.2 (run 22), signed off at both levels, has the dies of
 the earlier rule, described in the notes of its commit, 9ae330a.
 
 Pins

@@ -614,7 +614,7 @@ and released from one commit.
 ======================  ===================================  ======================================
 item                    ``chondrite_ofe``                    ``chondrite_ofe_p4``
 ======================  ===================================  ======================================
-state                   released (release 1.1)               derivative
+state                   released (release 1.3)               derivative, released (release 1.3)
 paths                   3 (left, U, UR)                      4 (left, UL, U, UR)
 macros                  8                                    12
 ``ID`` register         0x0FE0_0103                          0x0FE0_0104
@@ -649,9 +649,13 @@ at least +9.5 ps, 92,638 placed cells, 120.2 mW at TT and a static drop of
 1.76% on the worse rail. Run 22, release 1.2's release run, built both
 levels from a clean checkout of commit 9ae330a with the same databases and
 figures and SIGNOFF PASS under the release bars. Run 26 laid both levels out
-again on their 3:2 dies: SIGNOFF PASS at both (setup +51.4 ps and hold at
-least +7.6 ps at the derivative, 93,135 placed cells, 120.4 mW), but the
-derivative's clock tree misses its targets there (below). The runs' records
+again on their 3:2 dies, where the derivative's clock tree missed its
+targets, and run 27 laid the derivative out again from the tree stage on
+with the clock settings below: SIGNOFF PASS (setup +29.3 ps at SS, hold at
+least +7.8 ps, 92,865 placed cells, 119.6 mW at TT, a static drop of 1.89%
+on the worse rail). Run 28, release 1.3's release run, built both levels
+from a clean checkout of commit 3124afb with the databases and figures of
+runs 26 and 27 and SIGNOFF PASS under the release bars. The runs' records
 give the figures in full.
 
 Size

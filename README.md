@@ -4,18 +4,18 @@ Chondrite-OFE is the epipolar optical-flow engine of an automotive camera SoC. I
 
 <img src="runs/26_routed.png" width="420" alt="routed chondrite_ofe of record run 26 on its 3:2 die, one colour a unit, macros grey, with a legend"> <img src="runs/27_routed_p4.png" width="420" alt="routed chondrite_ofe_p4 of record run 27 on its 3:2 die, one colour a unit, macros grey, with a legend">
 
-**Release 1.2 is signed off at both levels.** Its release run (run 22, `runs/22_release.rst`) built every stage of both levels from a clean checkout of commit 9ae330a with `build/` empty and the lock of its time beside the clone. `make signoff RELEASE=1` and `make signoff RELEASE=1 LEVEL=chondrite_ofe_p4` ran `signoff run signoff/LEVEL.toml -j 8 --release` against the committed `runs/signoff.csv`, whose rows come from the record runs 20 (`chondrite_ofe`) and 21 (`chondrite_ofe_p4`): **SIGNOFF PASS** at each level with 29 checks passed, the lock check and the record check (16 of 16) among them, `signoff/pending` empty and every own script passing. Every sign-off figure but the RTL simulation's run time, and every database and view, equals the record run's. Release 1.2 adds the derivative `chondrite_ofe_p4` with all twelve macros; `chondrite_ofe` in release 1.2 is built by the two-level flow and has release 1.1's databases and figures.
+**Release 1.3 is signed off at both levels, on the 3:2 dies.** Its release run (run 28, `runs/28_release.rst`) built every stage of both levels from a clean checkout of commit 3124afb with `build/` empty and the lock of its time beside the clone. `make signoff RELEASE=1` and `make signoff RELEASE=1 LEVEL=chondrite_ofe_p4` ran `signoff run signoff/LEVEL.toml -j 8 --release` against the committed `runs/signoff.csv`, whose rows come from the record runs 26 (`chondrite_ofe`, `runs/26_die_record.rst`) and 27 (`chondrite_ofe_p4`, `runs/27_clock_record.rst`): **SIGNOFF PASS** at each level with 29 checks passed, the lock check and the record check (16 of 16) among them, `signoff/pending` empty and every own script passing. Every sign-off figure but the RTL simulation's run time, and every database and view, equals the record run's. Each level's die is the 3:2 rectangle of its frozen area (RTL freeze below), the repair stages route a pass whose route stopped on a pin without an access point again in a new process, and the derivative's gate tree splits its second level by span and moves no gate copy up a level, which the derivative's 3:2 floorplan needed.
 
-**Release 1.3, the 3:2 die at both levels, is not yet released.** Each level's die is now the 3:2 rectangle of its frozen area (RTL freeze below), the repair stages route a pass whose route stopped on a pin without an access point again in a new process, and the derivative's gate tree splits its second level by span and moves no gate copy up a level, which the derivative's new floorplan needed. The record runs are run 26 (`runs/26_die_record.rst`) for `chondrite_ofe` and run 27 (`runs/27_clock_record.rst`) for `chondrite_ofe_p4`, in the working build: **SIGNOFF PASS** at each level with 28 checks passed, `signoff/pending` empty and every own script passing, with both levels' rows of `runs/signoff.csv`. The release run of both levels from a clean checkout with the lock of its time beside it has not run yet.
+Release 1.2 (run 22, `runs/22_release.rst`, commit 9ae330a) is signed off at both levels on the dies of the earlier rule, whose core, not die, was 3:2; it added the derivative `chondrite_ofe_p4` with all twelve macros.
 
-The derivative's outline was fixed from the first synthesis at four paths (run 18, `runs/18_derivative_placed.rst`), run 19 (`runs/19_derivative_clock_tree.rst`) chose its clock settings, and run 20 (`runs/20_released_level_record.rst`) renewed the released level's record on the two-level flow with every figure unchanged. Run 23 (`runs/23_scan_by_leaf.rst`) tried, after the release, scan chains stitched in clock-leaf order at both levels, and run 25 (`runs/25_eco_retry_trunk.rst`) the repair stage's route after a stop and a rule for the clock trunk; the trials are not in the flow. Run 26 laid both levels out again on their 3:2 dies, and run 27 the derivative's clock tree from the tree stage on.
+The derivative's outline was fixed from the first synthesis at four paths (run 18, `runs/18_derivative_placed.rst`), run 19 (`runs/19_derivative_clock_tree.rst`) chose its clock settings, and run 20 (`runs/20_released_level_record.rst`) renewed the released level's record on the two-level flow with every figure unchanged. Run 23 (`runs/23_scan_by_leaf.rst`) tried, after the release, scan chains stitched in clock-leaf order at both levels, and run 25 (`runs/25_eco_retry_trunk.rst`) the repair stage's route after a stop and a rule for the clock trunk; the trials are not in the flow. Run 26 laid both levels out again on their 3:2 dies, run 27 the derivative's clock tree from the tree stage on, and run 28 repeated both from a clean checkout as release 1.3's release run.
 
 ## Levels
 
 | level | paths | macros | design description | sign-off configuration | build folder | state |
 |---|---|---|---|---|---|---|
-| `chondrite_ofe` | 3 (left, U, UR) | 8 | `design.json` | `signoff/chondrite_ofe.toml` | `build/flow` | release 1.2 signed off; 3:2 die in record run 26, SIGNOFF PASS, not yet released |
-| `chondrite_ofe_p4` | 4 (left, UL, U, UR) | 12 | `designs/chondrite_ofe_p4.json` | `signoff/chondrite_ofe_p4.toml` | `build/flow_p4` | release 1.2 signed off; 3:2 die in record run 27, SIGNOFF PASS, not yet released |
+| `chondrite_ofe` | 3 (left, U, UR) | 8 | `design.json` | `signoff/chondrite_ofe.toml` | `build/flow` | release 1.3 signed off on its 3:2 die (record run 26, release run 28) |
+| `chondrite_ofe_p4` | 4 (left, UL, U, UR) | 12 | `designs/chondrite_ofe_p4.json` | `signoff/chondrite_ofe_p4.toml` | `build/flow_p4` | release 1.3 signed off on its 3:2 die (record run 27, release run 28) |
 
 Both levels have the top module `chondrite_ofe` and the same ports, clocks, modes, budgets, corners and derate. `OFE_NUM_PATHS`, which the derivative's design description defines for synthesis and the bench, sets the package's `NUM_PATHS` (3 when undefined), and the low byte of the `ID` register reads it. `make LEVEL=chondrite_ofe_p4 TARGET` builds or checks the derivative, and every target without `LEVEL` is the released level's. Each level's frozen outline and sandwiches are in `flow/levels/LEVEL.tcl`, and its clock-tree settings in `flow/levels/LEVEL_clock.tcl`.
 
@@ -26,8 +26,9 @@ Both levels have the top module `chondrite_ofe` and the same ports, clocks, mode
 | 1.0 | c5ff7da | run 13 (`runs/13_release.rst`) | SIGNOFF PASS |
 | 1.1 | 5262fb0 | run 17 (`runs/17_release.rst`) | SIGNOFF PASS |
 | 1.2 | 9ae330a | run 22 (`runs/22_release.rst`), both levels | SIGNOFF PASS at `chondrite_ofe` and `chondrite_ofe_p4` |
+| 1.3 | 3124afb | run 28 (`runs/28_release.rst`), both levels | SIGNOFF PASS at `chondrite_ofe` and `chondrite_ofe_p4` |
 
-A release's commit is named in the commit that follows it, and every release stays buildable from its commit. A release is reproduced with the lock of its own time beside the clone: since the derivative's limits were locked, release 1.1's commit with a later lock beside it fails the lock check on the new file, which that commit does not hold. Release 1.2 is built with `make signoff RELEASE=1` and `make signoff RELEASE=1 LEVEL=chondrite_ofe_p4`, and release 1.3 will be built the same way.
+A release's commit is named in the commit that follows it, and every release stays buildable from its commit. A release is reproduced with the lock of its own time beside the clone: since the derivative's limits were locked, release 1.1's commit with a later lock beside it fails the lock check on the new file, which that commit does not hold. Releases 1.2 and 1.3 are built with `make signoff RELEASE=1` and `make signoff RELEASE=1 LEVEL=chondrite_ofe_p4`.
 
 ## RTL freeze
 
@@ -39,7 +40,7 @@ Release 1.1 recovers hold cells, clock insertion and setup margin behind the sam
 
 ## Targets and results
 
-The columns are record run 26's (`runs/26_die_record.rst`) at `chondrite_ofe` and record run 27's (`runs/27_clock_record.rst`) at `chondrite_ofe_p4`, the 3:2 dies built in the working build; no release run has repeated them yet. Release 1.2's figures are in run 22's record, and release 1.0's in run 13's.
+The columns are record run 26's (`runs/26_die_record.rst`) at `chondrite_ofe` and record run 27's (`runs/27_clock_record.rst`) at `chondrite_ofe_p4`, the 3:2 dies built in the working build, and release run 28 (`runs/28_release.rst`) repeated every one of them from a clean checkout. Release 1.2's figures are in run 22's record, and release 1.0's in run 13's.
 
 | target | limit | `chondrite_ofe`, record run 26 | `chondrite_ofe_p4`, record run 27 |
 |---|---|---|---|
@@ -64,7 +65,7 @@ The columns are record run 26's (`runs/26_die_record.rst`) at `chondrite_ofe` an
 | slew, capacitance, fanout | Liberty's | none over | none over |
 | scan | 16 chains, full scan | 16 chains of 767, 768 and 364 flops, 1,433 bits shifted through | 16 chains of 947, 948 and 364 flops, 1,610 bits shifted through |
 | coverage and mutants | sign-off's | 100% lines, 98.9% branches, mutants 100% | 100% lines, 98.9% branches, mutants 100% |
-| full sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (record run; release run not yet run) | SIGNOFF PASS, 28 checks (record run; release run not yet run) |
+| full sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (record run); 29 under the release bars in release run 28 | SIGNOFF PASS, 28 checks (record run); 29 under the release bars in release run 28 |
 
 ## Closed and open
 
@@ -72,15 +73,14 @@ Closed in release 1.0: the three-path floorplan of the plan (macros in their col
 
 Closed in release 1.1 (run 17): setup +63.9 ps at SS (target +20), hold at least +9.1 ps in both modes at every corner (target +5), clk insertion 263.8 ps (target 280) and skew 53.5 ps (target 60) at SS, SRAM-input hold cells 542 to 24, hold-cell area 491.9 to 267.9 um2, and the worst path's select fan-out (a select copy drives 32 pins against 385). The clock-tree architecture change had the plan's design review (Design review, review of the release 1.1 clock tree), whose three findings in the repair margins are answered there.
 
-Closed at both levels in the record runs 26 (`chondrite_ofe`) and 27 (`chondrite_ofe_p4`), for release 1.3, which is not yet released: the 3:2 die of the requirements (Requirements, item 4, Floorplan), held by the floorplan check in CI, which fails on release 1.2's dies; SIGNOFF PASS with setup +54.4 ps and +29.3 ps at SS (job target +20), hold at least +7.8 ps at both (job target +5), clk insertion 261.2 ps (target 280) and 280.3 ps (target 300) with skew 47.1 ps and 47.2 ps (target 60), and every own script passing. On its 3:2 die the derivative moves no gate copy up a level and splits the gate tree's second level by span as well as the last (`flow/levels/chondrite_ofe_p4_clock.tcl`; the cause and trials are in run 27's record).
+Closed at both levels in release 1.3 (record runs 26 for `chondrite_ofe` and 27 for `chondrite_ofe_p4`, release run 28): the 3:2 die of the requirements (Requirements, item 4, Floorplan), held by the floorplan check in CI, which fails on release 1.2's dies; SIGNOFF PASS with setup +54.4 ps and +29.3 ps at SS (job target +20), hold at least +7.8 ps at both (job target +5), clk insertion 261.2 ps (target 280) and 280.3 ps (target 300) with skew 47.1 ps and 47.2 ps (target 60), and every own script passing. On its 3:2 die the derivative moves no gate copy up a level and splits the gate tree's second level by span as well as the last (`flow/levels/chondrite_ofe_p4_clock.tcl`; the cause and trials are in run 27's record).
 
 Closed for the derivative in release 1.2 (record run 21, release run 22): its outline from the first synthesis at four paths with the die area as a goal, the floorplan of the plan (UL, U and UR at least 99.9% inside their sandwiches, output queue within 35.2 um of the flow pins in run 18), setup +58.0 ps at SS (target +20), hold at least +9.5 ps in both modes at every corner (target +5), clk insertion 287.1 ps (target 300) and skew 49.3 ps (target 60) at SS, SIGNOFF PASS and every own script.
 
 Open:
 
-- Release 1.3's release run: both levels from a clean checkout of one commit with `build/` empty and the lock of its time beside it. The 3:2 dies are signed off only by the record runs 26 and 27 so far.
 - Hold cells of the derivative: 6,842 and 477.6 um2, 7.4% of placed cells in run 27 (release 1.2: 6,541, 456.2 um2, 7.1%), against release 1.1's 5.5%, with up to 3 on one input. The SRAMs' clock one level above their leaf brings 1,099 SRAM-input cells in run 27 (5 at the released level in run 26); run 19's trial K keeps the clock figures with 511 fewer at the tree stage. Scan SI cells grow after the tree, as at the released level (by about 1,050 in run 26). Run 23's trial SK, with trial K's SRAM clocks and chains stitched in clock-leaf order, routed and repaired but not signed off, came to 4,702 hold cells (329.1 um2), 5.2% of 90,869 placed cells, with 561 on scan SI. Its `clk` insertion read 307.4 ps against the 300 ps target, however, because 30 um of the trunk from the pin's buffer to the root routed on M4 instead of M6 (13 ps more). Run 25's trial T25d added a rule of double width and spacing for that trunk alone: on the same M4 route, `clk` insertion read 291.2 ps (skew 54.9 ps) after the repair stages, with 4,792 hold cells (336.6 um2), 5.3% of 90,955 placed cells; it was not signed off either.
-- The derivative's `clk` insertion in release 1.2, 287.1 ps, left 12.9 ps to its 300 ps target, about as much as run 23 saw the 30 um trunk stretch from the pin's buffer to the root move with the router's layer choice (M6 in release 1.2, M4 in trial SK: 58.4 against 71.7 ps at SS). Release 1.2's build meets the target, and run 27's (280.3 ps) leaves 19.7 ps, but a rebuild whose route differs may lose part of that; the trunk has no rule of its own in the flow yet. Run 25's rule of double width and spacing took the derivative's trunk on M4 from 42.0 to 28.7 ps at SS, but made the released level's trunk 4.0 ps slower (insertion 6.1 ps later, within its 280 ps target), and the trunk's layer still rests on the router.
+- The derivative's `clk` insertion in release 1.2, 287.1 ps, left 12.9 ps to its 300 ps target, about as much as run 23 saw the 30 um trunk stretch from the pin's buffer to the root move with the router's layer choice (M6 in release 1.2, M4 in trial SK: 58.4 against 71.7 ps at SS). Release 1.2's build meets the target, and release 1.3's (280.3 ps in runs 27 and 28) leaves 19.7 ps, but a rebuild whose route differs may lose part of that; the trunk has no rule of its own in the flow yet. Run 25's rule of double width and spacing took the derivative's trunk on M4 from 42.0 to 28.7 ps at SS, but made the released level's trunk 4.0 ps slower (insertion 6.1 ps later, within its 280 ps target), and the trunk's layer still rests on the router.
 - Hold cells of the released level: 4,096 and 273.3 um2 in run 26 (release 1.2: 4,010 and 267.9 um2) against release 1.1's targets of at most 3,200 and 246 um2, and up to two on one input against one, after three attempts (runs 14, 15 and 16; the best count and area are run 16's, which release 1.1 ships). The candidate registers stand 12 to 24 ps ahead of the mean at FF, which leaves one delay cell on 912 inputs at the clock tree, and routing takes a few picoseconds more from about 700 of them. Scan hops run straight from flop to flop across gate copies (the output queue's entries alone take about 330), and the path units' write-data paths to their pending registers are short. Stitching chains by clock leaf and a second candidate-branch target for the inputs with two cells are the next steps.
 - DRC is judged on the windows that sign-off samples (77 of 384 at the released level in run 26, 107 of 532 at the derivative in run 27); LVS is a wire trace without device extraction; the SRAMs are black boxes with typical-only timing and stated power.
 - Placed cells are 72,738 at the released level in run 26 and 92,865 at the derivative in run 27, against the plan's 77,000 and 91,000 and the requirements' estimate of 50,000 at four paths; nothing was padded or cut, and the released level stays at three paths, the count nearest the estimate.
@@ -105,7 +105,7 @@ It runs `make ci`: the reduced-stack check and its self-test, and then for both 
 
 The mutants run at one thread because of a defect in signoff 1.6d, which is not the project's to mend. Its mutants check writes a time-limit script for each bench run on a thread of its own while other threads start tools. A tool process forked while the script is still open for writing keeps that descriptor until it executes its own program, and a run of the script in that window fails with "Text file busy", so the whole check errors. CI on commit d7c616b hit it at the released level at `-j 8` (ERROR mutants, "the bench did not start"), where a run on this machine of commit 268f277, whose tree differs only in the README, had passed. At `-j 1` signoff runs one tool at a time, so the window cannot meet a run of the script; in run 24 the mutants took 390 s at the released level and 494 s at the derivative that way (`runs/24_ci_mutants.rst`). The full sign-off run of `make signoff` keeps `-j 8` for all checks, so a release run can still meet the defect; such a run is an error, not a result, and is repeated whole.
 
-`make signoff` (with `LEVEL=chondrite_ofe_p4` for the derivative) builds every stage of the level to GDS and the hand-off views, runs the full `signoff run`, reads the worst setup and hold path of each mode from its reports (`make worst-paths`, kept in `build/signoff_logs/LEVEL/worst_paths.log`) and then runs the own scripts with their self-tests. `make signoff RECORD=1` does the same with `--record`, which renews the level's rows of `runs/signoff.csv` from that build, and the file is committed with the run's record. `make signoff RELEASE=1` runs with `--release` instead, which compares a build from a clean checkout with the committed `runs/signoff.csv`. It never writes the record, and it fails if the file differs from the commit. A whole release run of the released level took 117 minutes at eight threads in run 17, alone on the machine (88 minutes to GDS and views, 19 minutes of sign-off, 10 minutes of own scripts). The derivative's record run 21 took 180 minutes beside another run (120 minutes to GDS and views, 30 of sign-off, 30 of own scripts, of which 10 went to an identical second run of the clock-tree stage). Release 1.2's release run (run 22) ran both levels side by side at eight threads each: 112 minutes for the released level (87 to GDS and views, 17 of sign-off, 8 of own scripts) and 153 for the derivative (116, 25 and 13).
+`make signoff` (with `LEVEL=chondrite_ofe_p4` for the derivative) builds every stage of the level to GDS and the hand-off views, runs the full `signoff run`, reads the worst setup and hold path of each mode from its reports (`make worst-paths`, kept in `build/signoff_logs/LEVEL/worst_paths.log`) and then runs the own scripts with their self-tests. `make signoff RECORD=1` does the same with `--record`, which renews the level's rows of `runs/signoff.csv` from that build, and the file is committed with the run's record. `make signoff RELEASE=1` runs with `--release` instead, which compares a build from a clean checkout with the committed `runs/signoff.csv`. It never writes the record, and it fails if the file differs from the commit. A whole release run of the released level took 117 minutes at eight threads in run 17, alone on the machine (88 minutes to GDS and views, 19 minutes of sign-off, 10 minutes of own scripts). The derivative's record run 21 took 180 minutes beside another run (120 minutes to GDS and views, 30 of sign-off, 30 of own scripts, of which 10 went to an identical second run of the clock-tree stage). Release 1.2's release run (run 22) ran both levels side by side at eight threads each: 112 minutes for the released level (87 to GDS and views, 17 of sign-off, 8 of own scripts) and 153 for the derivative (116, 25 and 13). Release 1.3's release run (run 28) ran them the same way: 129 minutes for the released level (98 to GDS and views, 20 of sign-off, 11 of own scripts) and 184 for the derivative (135, 31 and 17).
 
 ## Building
 
