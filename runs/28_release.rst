@@ -175,3 +175,9 @@ typical-only timing and stated power; equivalence and the RTL comparison run
 with ``scan_en`` and ``test_mode`` low only. The hold-cell targets of release
 1.1 and the derivative's hold cells against release 1.1's share stay open
 (README, Closed and open).
+
+CI
+--
+
+``.ci/run`` on a fresh clone of c0dd61b (this record's documents on the
+release commit) with an empty ``HOME``: 17 passed, 0 failed, in 976 s.
